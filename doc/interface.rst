@@ -1,0 +1,294 @@
+Interface
+=========
+
+This document gives what you see at the ports and registers of ``cesena_ulf``. The lane format is in the
+frame-format specification. Times are in cycles of the clock named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_word``
+     - in
+     -
+     - Word clock, 133.33 MHz (25 MHz in scan shift)
+   * - ``rst_word_n``
+     - in
+     -
+     - Word-domain reset, active low, asserted asynchronously
+   * - ``ch_data[1535:0]``
+     - in
+     - ``clk_word``
+     - Hit words, channel ``c`` on bits ``24c+23`` to ``24c``
+   * - ``ch_valid[63:0]``
+     - in
+     - ``clk_word``
+     - Hit valid, one a channel. A hit is taken in every cycle in which its valid is high.
+   * - ``lane_data[263:0]``
+     - out
+     - ``clk_word``
+     - Four 66-bit lanes, lane ``l`` on bits ``66l+65`` to ``66l``
+   * - ``trg_accept``
+     - in
+     - ``clk_word``
+     - Trigger accept, one cycle a trigger
+   * - ``trg_bunch_reset``
+     - in
+     - ``clk_word``
+     - Bunch reset, one cycle
+   * - ``clk_sc``
+     - in
+     -
+     - Slow-control clock, 20 MHz, asynchronous to ``clk_word``
+   * - ``rst_sc_n``
+     - in
+     -
+     - Slow-control reset, active low, asserted asynchronously
+   * - ``reg_req``
+     - in
+     - ``clk_sc``
+     - Register request
+   * - ``reg_we``
+     - in
+     - ``clk_sc``
+     - Write (1) or read (0), held with ``reg_req``
+   * - ``reg_addr[7:0]``
+     - in
+     - ``clk_sc``
+     - Register address, held with ``reg_req``
+   * - ``reg_wdata[15:0]``
+     - in
+     - ``clk_sc``
+     - Write data, held with ``reg_req``
+   * - ``reg_ack``
+     - out
+     - ``clk_sc``
+     - Register acknowledge
+   * - ``reg_rdata[15:0]``
+     - out
+     - ``clk_sc``
+     - Read data, valid while ``reg_ack`` is high
+   * - ``test_mode``
+     - in
+     -
+     - Scan test mode. Holds 0 in functional use.
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable
+   * - ``scan_in[19:0]``
+     - in
+     - ``clk_word``
+     - Scan chain inputs. Chains 0 to 3 are the top's, chains ``4+4g`` to ``7+4g`` those of partition ``g``.
+   * - ``scan_out[19:0]``
+     - out
+     - ``clk_word``
+     - Scan chain outputs, numbered as the inputs
+   * - ``mbist_en``
+     - in
+     -
+     - Memory BIST mode. A rising edge starts the test.
+   * - ``mbist_done``
+     - out
+     - ``clk_word``
+     - Memory test finished, high until ``mbist_en`` falls
+   * - ``mbist_fail``
+     - out
+     - ``clk_word``
+     - Memory test found a fault, valid while ``mbist_done`` is high
+
+Channel inputs
+--------------
+
+Group ``g`` holds channels ``16g`` to ``16g+15``. Channel ``16g+k`` is channel ``k`` of its group, and this is
+the channel number that its records carry. Outside the memory test, a hit presented on an enabled channel
+is either sent on lane ``g`` or counted in that channel's loss counter. A hit on a disabled channel is ignored and not counted.
+
+Each channel has a FIFO of 3 hits. A hit that finds its FIFO full is dropped and counted. A FIFO that was
+full at the start of a cycle stays full for the hit of that cycle, even if its oldest hit leaves in the same
+cycle.
+
+Readout rules
+-------------
+
+In each cycle a group sends at most one word into its derandomizer. The arbiter picks heads of channel
+FIFOs in a fixed order: first the channels not marked low priority, from channel 0 upwards, then the
+low-priority channels, from channel 0 upwards.
+
+- Two heads picked in one cycle form a data word. The lower channel number becomes record A, and the word's
+  tag is record A's tag.
+- A head picked alone is sent as a half word only when its own FIFO holds another hit behind it, or when it
+  has waited ``HALF_WAIT`` bunches since its arrival (its age is taken modulo 256). Otherwise it stays at
+  the head of its FIFO and can pair with a head that arrives later.
+- A channel's hits leave in the order of their arrival.
+- While the derandomizer holds at least the threshold in force, every low-priority channel discards its
+  FIFO head in every cycle and counts it as a loss. Discarded heads are never picked.
+- While the derandomizer holds 248 words or more, no head is picked.
+
+The threshold in force is the high one while the trigger window is open, else the low one. A threshold is
+clamped to at most 247, so discards always start before picking stops. The trigger window opens within
+four cycles of a ``trg_accept`` and stays open for ``TRIGGER_WINDOW`` bunches after the last accept. A value
+of 0 keeps it closed.
+
+The trigger field
+-----------------
+
+Bit ``k`` of partition ``g``'s trigger field is high when channel ``2k`` or channel ``2k+1`` of group ``g`` is
+enabled and has its valid high. The field of the hits presented in cycle ``n`` leaves on lane ``g`` in the
+block that appears on the pins at the end of cycle ``n+6``, and the lane pins change at the clock edge that
+ends cycle ``n+6``. The latency is seven cycles in every cycle and every block kind. The field is computed
+every cycle, with no enable. ``mbist_en`` and the readout state do not affect it. A word-domain reset clears
+the pipeline, so the field is zero for the first seven cycles after reset.
+
+Registers
+---------
+
+The register port has an 8-bit address and 16-bit data. Unmapped addresses read 0 and ignore writes.
+Writes to read-only registers are ignored. Every access is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - ``0x00``
+     - ``ULF_ID``
+     - RO
+     - ``0xCE51``
+     - Identification
+   * - ``0x01``
+     - ``HALF_WAIT``
+     - RW
+     - ``0x0020``
+     - 6:0 bunches that a lone record waits for a partner
+   * - ``0x02``
+     - ``TRIGGER_WINDOW``
+     - RW
+     - ``0x0010``
+     - 7:0 bunches that the trigger window stays open
+   * - ``0x03``
+     - ``MBIST_STATUS``
+     - RO
+     - ``0x0000``
+     - 0 done, 1 fail (as the pins)
+   * - ``0x04``
+     - ``MBIST_FAIL_MAP``
+     - RO
+     - ``0x0000``
+     - 6:0 interleaver SRAM ``k`` failed, 10:7 partition ``g`` failed (bit ``7+g``)
+   * - ``0x10 + 4g``
+     - ``CH_ENABLE_g``
+     - RW
+     - ``0xFFFF``
+     - Bit ``k`` enables channel ``k`` of group ``g``
+   * - ``0x11 + 4g``
+     - ``LOW_PRIORITY_g``
+     - RW
+     - ``0x0000``
+     - Bit ``k`` marks channel ``k`` of group ``g`` low priority
+   * - ``0x12 + 4g``
+     - ``THRESHOLD_g``
+     - RW
+     - ``0xC080``
+     - 7:0 low threshold, 15:8 high threshold, in words
+   * - ``0x80 + 16g + k``
+     - ``LOSS_COUNT_g_k``
+     - RO, clear on read
+     - ``0x0000``
+     - Hits lost on channel ``k`` of group ``g``, saturating at ``0xFFFF``
+
+A loss counter adds 0, 1 or 2 in a cycle, because a drop at ingest and a discard can meet in one cycle.
+A read returns the count and clears it in the same cycle. A loss in that cycle counts into the cleared value,
+so no loss is missed between two reads. Disabling a channel flushes its FIFO without counting the flushed
+hits and leaves its counter as it is.
+
+A write to ``CH_ENABLE_g`` takes effect within 4 cycles of ``clk_word`` after the word domain takes the
+request. The other configuration registers act within the same time.
+
+Register transfers
+------------------
+
+Transfers are four-phase handshakes in the ``clk_sc`` domain. Inputs are sampled on the rising edge of
+``clk_sc`` and outputs change on it.
+
+1. Raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. Hold them all until
+   ``reg_ack`` rises.
+2. ``reg_ack`` rises once the access is done. For a read, ``reg_rdata`` is valid from the same edge and
+   stays unchanged while ``reg_ack`` is high.
+3. Drop ``reg_req``.
+4. ``reg_ack`` falls. A new request can be raised in the cycle after ``reg_ack`` is seen low.
+
+A transfer takes about 8 ``clk_sc`` cycles from ``reg_req`` to ``reg_ack``, and the time is not fixed.
+The address, the write data and the read data are held in registers that no reset clears. Only the
+request and acknowledge state is reset. A request taken by the slow-control side is performed once by the
+word side, at the time that it arrives there.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer in each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_word_n``
+     - 4 cycles of ``clk_word``, with ``clk_word`` running
+     - Every register of the word domain in both levels: FIFOs, derandomizers, frames, lanes and scramblers,
+       configuration, loss counters, the word side of the register port and the memory test
+   * - ``rst_sc_n``
+     - 4 cycles of ``clk_sc`` (200 ns), with ``clk_word`` running
+     - The slow-control side of the register port
+
+While ``rst_word_n`` is low, hits are ignored and not counted, no register request is acknowledged, and the
+lanes show 0. After the release the first block is an alignment marker, and it appears within 8 cycles.
+While ``rst_sc_n`` is low, ``reg_ack`` is low and requests are ignored. A request that is high when
+``rst_sc_n`` ends is taken as a new request.
+
+A reset of one domain alone meets a transfer in one of these phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``rst_word_n`` alone
+     - ``rst_sc_n`` alone
+   * - Idle
+     - Configuration returns to reset values.
+     - No effect on the word domain.
+   * - Request raised, not yet performed
+     - The access waits for the end of the reset and is then performed on the reset registers. ``reg_ack``
+       rises after it.
+     - The request is dropped. A write may or may not be performed. ``reg_ack`` stays low.
+   * - Performed, acknowledge crossing
+     - The access was performed before the reset and its effect on the configuration is cleared. If the
+       acknowledge had not reached the slow-control side, the access is performed once more after the
+       reset and a read returns the value after reset.
+     - The acknowledge is lost. ``reg_ack`` stays low. The access took place.
+   * - ``reg_ack`` high
+     - ``reg_ack`` and ``reg_rdata`` stay as they are until ``reg_req`` falls.
+     - ``reg_ack`` falls at once.
+   * - Request dropped, ``reg_ack`` high
+     - ``reg_ack`` falls as usual.
+     - ``reg_ack`` falls at once.
+
+Memory test
+-----------
+
+Raise ``mbist_en`` to test all 15 SRAMs. The test runs March C- on port A of every SRAM and then on port B,
+about 5,200 cycles in all. While ``mbist_en`` is high the readout is held idle. Hits are not taken, the
+lanes send idle blocks and the trigger field goes on. Words that were in flight when ``mbist_en`` rose are
+lost. ``mbist_done`` rises at the end and ``mbist_fail`` tells whether any SRAM failed. The fail map names
+the SRAMs. After the test, keep the lanes idle and reset the word domain before functional use. The lanes
+go on sending idle blocks until that reset.

@@ -1,0 +1,330 @@
+Cesena-ULF specification
+========================
+
+Cesena-ULF is the uplink framer of a tracker readout ASIC in IHP SG13G2. It takes 24-bit hit words from 64
+front-end channels, buffers and packs them in four hardened partitions (``ulf_group``), merges the four
+streams into frames at the top (``cesena_ulf``), interleaves the frames through SRAM and sends them on four
+64b/66b lanes at 8.8 Gb/s. Every lane block also carries an 8-bit trigger field of its partition at a fixed
+latency of seven cycles. The ports, registers and resets are in the interface specification, and the lane
+format is in the frame-format specification.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_word``
+     - 7.5 ns (133.33 MHz), 40 ns in scan shift
+     - Everything but the slow-control side of the register port. One sixty-sixth of the 8.8 Gb/s lane rate.
+   * - ``clk_sc``
+     - 50 ns (20 MHz)
+     - Slow-control side of the register port, asynchronous to ``clk_word``
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock in every mode. Each level releases
+each reset through its own synchronizer (``ulf_reset_sync``). While ``test_mode`` is high the synchronizer
+passes the primary reset, so that shifting never resets a level, and a test clock mux (``ulf_clock_mux``)
+clocks the slow-control registers from ``clk_word``, so that every scan chain has one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk_word`` 7.5 ns, ``clk_sc`` 50 ns
+   * - ``shift``
+     - 1
+     - free
+     - 0
+     - ``clk_word`` 40 ns, shift and capture
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - ``clk_word`` 7.5 ns, ``clk_sc`` 50 ns
+
+Partition ``ulf_group``
+-----------------------
+
+A partition serves 16 channels. Its data path is a pipeline of registers, and every functional port is
+registered inside the partition, except ``ch_data`` and ``ch_valid``, which go straight into the input
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Registered
+     - Function
+   * - ``clk_word``, ``rst_word_n``
+     - in
+     - no
+     - Clock and primary reset
+   * - ``ch_data[383:0]``, ``ch_valid[15:0]``
+     - in
+     - input register
+     - Hits of the group's 16 channels
+   * - ``rd_data[55:0]``, ``rd_tag[7:0]``, ``rd_valid``
+     - out
+     - yes
+     - Readout word, its tag and its valid
+   * - ``rd_credit``
+     - in
+     - yes
+     - One credit returned in each cycle that it is high
+   * - ``trig_prim[7:0]``
+     - out
+     - yes
+     - Trigger field, stage 4
+   * - ``loss_flag``
+     - out
+     - yes
+     - A hit of the group was lost in the cycle before
+   * - ``bunch_count[7:0]``, ``thr_select``
+     - in
+     - yes
+     - Bunch number and high-threshold select from the top
+   * - ``cfg_enable[15:0]``, ``cfg_low_priority[15:0]``
+     - in
+     - yes
+     - Channel enables and low-priority mask
+   * - ``cfg_thr_low[7:0]``, ``cfg_thr_high[7:0]``, ``cfg_half_wait[6:0]``
+     - in
+     - yes
+     - Thresholds and half-word wait
+   * - ``cnt_sel[3:0]``, ``cnt_read``
+     - in
+     - yes
+     - Loss counter read request
+   * - ``cnt_value[15:0]``
+     - out
+     - yes
+     - Loss counter value
+   * - ``mbist_sram_en``, ``mbist_port_b``, ``mbist_write``, ``mbist_read``, ``mbist_addr[7:0]``,
+       ``mbist_data``, ``mbist_clear``
+     - in
+     - yes
+     - Memory test command
+   * - ``mbist_fail``
+     - out
+     - yes
+     - Sticky memory test failure
+   * - ``mbist_en``, ``test_mode``, ``scan_en``
+     - in
+     - no
+     - Mode controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - no
+     - Scan chains
+
+Ingest
+~~~~~~
+
+The input register takes the 16 hits and valids. Each channel has a FIFO of ``FIFO_DEPTH`` entries (3,
+allowed 2 to 4), each entry holding the hit and its 8-bit arrival bunch. A hit is written when its channel
+is enabled and its FIFO was not full at the start of the cycle. A hit that finds its FIFO full is dropped
+and counted. A disabled channel's FIFO is emptied and its hits are ignored without counting. Each entry is
+clocked through its own clock gate, which opens only for the write into that entry.
+
+The arrival bunch is the bunch number of the cycle in which the hit was on the pins. The top delivers the
+bunch number early by the pipeline delay, so the partition stores its registered ``bunch_count`` as it is.
+
+Readout arbiter
+~~~~~~~~~~~~~~~
+
+The arbiter runs the readout rules of the interface specification. It works in three registered steps:
+the pick, which pops up to two FIFO heads and records their channels and entry numbers; the read, which
+takes the picked entries' hits and bunches; and the packer. A popped entry is not overwritten in the
+cycle after its pop, because a FIFO that was full at the start of a cycle takes no hit in that cycle.
+
+The derandomizer level that the arbiter compares is the number of words written into the derandomizer and
+not yet read from it. At most three words are in flight between the pick and the write, so stopping at 248
+keeps the 256 words from overflowing. The comparisons are registered, which adds one more cycle and one
+more word.
+
+Packer
+~~~~~~
+
+The packer forms the slot of the frame-format specification from the records of one pick, record A being
+the lower channel. A single record becomes a half word. The tag is record A's arrival bunch. Because a lone
+head waits in its FIFO and not in the packer, a channel's hits cannot overtake one another.
+
+Derandomizer
+~~~~~~~~~~~~
+
+Two 256x32 two-port SRAMs hold 256 words of 64 bits: SRAM 0 holds slot bits 31:0 and SRAM 1 holds slot bits
+55:32 and the tag. Words are written on port A and read on port B, in order. Reads fill a prefetch buffer
+of four words, so that a word can leave in the cycle after a credit arrives. The partition starts from reset
+with four credits, one for each entry of the top's receive FIFO, and sends a word only while it holds one.
+
+The readout loop is four cycles. The top takes a word and registers a credit (cycle 1). The partition
+registers the credit (cycle 2) and sends its next word from the prefetch buffer into its output register
+(cycle 3). The top's receive FIFO entry, which is the top's boundary register, takes the word (cycle 4), and
+the word can be taken in the next cycle. Four credits sustain one word a cycle.
+
+Trigger primitive
+~~~~~~~~~~~~~~~~~
+
+Stage 2 computes the trigger field of the interface specification from the input register's valids and
+the registered channel enables. Stage 3 is a pipeline register in the middle of the partition and stage 4
+the output register ``trig_prim``. None has an enable.
+
+Loss counters
+~~~~~~~~~~~~~
+
+Each channel has a 16-bit saturating counter that adds its drop and its discard of the cycle. ``cnt_read``
+with ``cnt_sel`` (both registered) loads the selected counter into ``cnt_value`` and clears it, keeping the
+loss of that cycle. ``cnt_value`` is valid two cycles after the top's request leaves its register.
+``loss_flag`` is registered and high in the cycle after any loss of the group.
+
+Memory test collar
+~~~~~~~~~~~~~~~~~~
+
+The collar registers the controller's command beside the SRAMs and drives their BIST ports, on port A or
+port B as ``mbist_port_b`` says. Each read is compared with ``mbist_data`` replicated over the word, and any
+mismatch sets the sticky ``mbist_fail`` until ``mbist_clear``. While ``mbist_en`` is high, the functional
+enables of the SRAMs are held off, no head is picked, no word is sent and no hit is taken. The datasheet
+allows no read or write in the cycle before or after a BIST enable changes. The functional enables are
+therefore released one cycle after ``BIST_EN`` falls, from the same register stage that drives it, and the
+controller leaves two quiet cycles on each side.
+
+Top ``cesena_ulf``
+------------------
+
+Bunch and trigger
+~~~~~~~~~~~~~~~~~
+
+``trg_accept`` and ``trg_bunch_reset`` are registered at the west edge. The bunch counter counts every
+cycle, and the count sent to the partitions runs ahead by their pipeline delay, so that the stored arrival
+bunch is the bunch of the cycle in which the hit was on the pins. The trigger window counter loads
+``TRIGGER_WINDOW`` at each accept and counts down. ``thr_select`` is high while it is not zero.
+
+Merge arbiter and receive FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has a receive FIFO of four 64-bit words. Its entries are the boundary registers, written
+directly from the partition's ports. In every cycle that writes a data row, the arbiter takes the head of
+each FIFO into its slot, returns a credit for it and fills the slot of an empty FIFO with the empty code. It
+also records each partition's first tag of the frame and the OR of its ``loss_flag`` over the frame.
+
+Frame builder and sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One sequencer runs the frame position (0 to 127), the block count for markers (0 to 1,023), the block
+that is being written and the first-frame flag. In a marker cycle it holds the position, so writing and
+reading pause together. Each frame position writes row ``j+1`` for ``j`` below 127 and the header row 0 at
+position 127. The frame count and the header contents are latched as the frame closes.
+
+Interleaver
+~~~~~~~~~~~
+
+Seven 256x32 two-port SRAMs side by side hold a 224-bit row at each address. SRAM ``k`` holds row bits
+``32k+31`` to ``32k``. Addresses 0 to 127 are block 0 and 128 to 255 block 1. The writer fills one block on
+port A while the lanes read the other on port B, and the blocks change when the position wraps. A write
+reaches the SRAM no later than the read of the same sequencer step would, so the header written at position
+127 is in the SRAM before it is read at position 0 of the next period, and the two ports never address one
+row in a cycle. Each 224-bit bus that spans the band has a register at each end.
+
+Lane transmitters
+~~~~~~~~~~~~~~~~~
+
+Each lane forms the payload from its slot of the row read (or a header, marker or idle block) and its
+partition's trigger field, scrambles it, adds the sync header and registers the 66 bits on the lane pins.
+Stage 5 of the trigger field is a pipeline register between the interleaver rows, stage 6 the payload
+register and stage 7 the lane output register.
+
+Register port and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow-control side takes a request into holding registers (address, write flag, write data) that no
+reset clears and raises an internal request, which crosses to the word domain through ``ulf_sync``. The word
+side performs the access once while the request is high and its done flag is low, loads the read data into
+a holding register, and raises its acknowledge. The slow-control side takes the read data into its own
+holding register when the synchronized acknowledge rises, drops its internal request and raises
+``reg_ack``. ``reg_ack`` falls once ``reg_req`` has fallen and the word side's acknowledge is low again. A
+loss counter read sends ``cnt_read`` to its partition and waits for ``cnt_value``.
+
+Memory test controller
+~~~~~~~~~~~~~~~~~~~~~~
+
+The controller starts on the rising edge of ``mbist_en``. It clears the collars' fail flags, raises
+``BIST_EN`` on all SRAMs, waits two cycles and runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down
+r1 w0, up r0) with all-zero and all-one words, on port A of all 15 SRAMs in parallel and then on port B. It
+then waits two cycles, lowers ``BIST_EN`` and raises ``mbist_done``. The top's seven SRAMs are compared in
+the top's own collar. A bit of the fail map is set by any mismatch of its SRAM. While ``mbist_en`` is high,
+the receive FIFOs take no word and the lanes send idle blocks. A sticky flag keeps the lanes idle after the
+test until the next word-domain reset.
+
+Trigger field latency
+---------------------
+
+The trigger field has exactly seven register stages from channel pin to lane pin and no enable on its path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Place
+   * - 1
+     - Partition input register (shared with ingest)
+     - Partition south edge
+   * - 2
+     - Trigger primitive
+     - Partition south third
+   * - 3
+     - Pipeline
+     - Partition middle
+   * - 4
+     - Partition output
+     - Partition north edge
+   * - 5
+     - Top pipeline
+     - Channel between the interleaver rows
+   * - 6
+     - Lane payload
+     - Lane transmitter
+   * - 7
+     - Lane output, after the scrambler
+     - North edge
+
+Throughput
+----------
+
+A row has four lane slots of 56 bits. At full load every partition offers a word in every cycle, and the
+receive FIFOs never run dry, because the loop of four credits carries one word a cycle and the top takes
+words in only 127 of every 128 writing cycles. Every data slot then carries a full data word, which is 224
+readout bits a cycle apart from header and marker slots. The header row takes one writing cycle in 128 and
+the marker one block in 1,024.
+
+Memories
+--------
+
+All 15 SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 um by 136.97 um, 96,267 um2), behind
+``ulf_sram_2p``, which ties ``A_DLY`` and ``B_DLY`` to 1, holds the bit masks open and clocks the BIST ports
+from the functional clock. At the slow corner the clock-to-output time is 5.32 ns of the 7.5 ns period and
+the hold requirement on data and mask pins about 1.06 ns. Every SRAM output therefore goes straight into a
+register placed at the pin, and every input comes from a register at the pin. The clock tree drives each
+SRAM's clock pins at least 1.2 ns ahead of its pin registers at the slow corner, on one local branch, so
+that the lead covers the 1.06 ns hold and 0.05 ns uncertainty less the flop's 0.34 ns clock-to-output,
+with the 5% derate on up to 1.5 ns of unshared clock path.
+
+Test
+----
+
+Every flip-flop is a scan flop. Each partition has four chains and the top has four, so the top has 20 scan
+inputs and outputs. The scan ports stand in the RTL, with outputs tied low, and the flow stitches the
+chains by location. No chain ends on a synchronizer's first stage. Clock gates are ``ulf_clock_gate``
+around ``sg13g2_slgcp_1``, with the test enable on ``scan_en``.
