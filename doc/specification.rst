@@ -166,12 +166,14 @@ Derandomizer
 
 Two 256x32 two-port SRAMs hold 256 words of 64 bits: SRAM 0 holds slot bits 31:0 and SRAM 1 holds slot bits
 55:32 and the tag. Words are written on port A and read on port B, in order. Reads fill a prefetch buffer
-of four words, so that a word can leave in the cycle after a credit arrives. The partition starts from reset
+of four words, so that a word can leave in the cycle after a credit arrives. A read is issued while the
+prefetch buffer and the reads in flight, less the word that leaves in this cycle, hold fewer than four
+words. The buffer therefore holds one word more than the three-cycle read latency. The partition starts from reset
 with four credits, one for each entry of the top's receive FIFO, and sends a word only while it holds one.
 
 The readout loop is four cycles. The top takes a word and registers a credit (cycle 1). The partition
-registers the credit (cycle 2) and sends its next word from the prefetch buffer into its output register
-(cycle 3). The top's receive FIFO entry, which is the top's boundary register, takes the word (cycle 4), and
+registers the credit (cycle 2) and spends it in the same cycle, sending its next word from the prefetch
+buffer into its output register (cycle 3). The top's receive FIFO entry, which is the top's boundary register, takes the word (cycle 4), and
 the word can be taken in the next cycle. Four credits sustain one word a cycle.
 
 Trigger primitive
@@ -232,10 +234,11 @@ Interleaver
 
 Seven 256x32 two-port SRAMs side by side hold a 224-bit row at each address. SRAM ``k`` holds row bits
 ``32k+31`` to ``32k``. Addresses 0 to 127 are block 0 and 128 to 255 block 1. The writer fills one block on
-port A while the lanes read the other on port B, and the blocks change when the position wraps. A write
-reaches the SRAM no later than the read of the same sequencer step would, so the header written at position
-127 is in the SRAM before it is read at position 0 of the next period, and the two ports never address one
-row in a cycle. Each 224-bit bus that spans the band has a register at each end.
+port A while the lanes read the other on port B, and the blocks change when the position wraps. The write
+and read pipelines have the same number of registers from the sequencer to the SRAM pins. The header written
+at position 127 is then in the SRAM one cycle before it is read at position 0 of the next period, and the
+two ports never address one block in a cycle. With one stage more on either side, the ports meet on one row
+(see the protocol models). Each 224-bit bus that spans the band has a register at each end.
 
 Lane transmitters
 ~~~~~~~~~~~~~~~~~
