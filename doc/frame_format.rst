@@ -114,8 +114,8 @@ The header of lane ``l`` gives:
 
 - the frame count, 16 bits, starting at 0 after a word-domain reset;
 - the tag of the first data word or half word of partition ``l`` in the frame, with its valid bit;
-- the loss flags of all four partitions, each set when its partition reported a lost hit in any writing
-  cycle of the frame;
+- the loss flags of all four partitions, each set when its partition reported a lost hit in any cycle since
+  the previous header was built, marker cycles included, so that no reported loss falls between two frames;
 - the lane number;
 - the bunch number when the frame closed (the cycle in which row 0 was written).
 
@@ -164,6 +164,7 @@ The arrival bunch is the closing bunch less that age. The result is exact while 
 256 cycles between its arrival and the close of its frame. At full load that holds while the derandomizer
 holds fewer than about 120 words, so keep the high threshold at or below 112 where tags matter.
 
-The bunch counter counts every cycle, modulo 256. A ``trg_bunch_reset`` pulse makes the cycle in which it is
-presented bunch 0. Before the first bunch reset after a word-domain reset the bunch numbers run from an
-unspecified start.
+The bunch counter counts every cycle, modulo 256. A ``trg_bunch_reset`` pulse presented in cycle ``n`` makes
+cycle ``n+2`` bunch 0, because the pulse is registered at the west edge before it reaches the counter. Before
+the first bunch reset after a word-domain reset the bunch numbers run from an unspecified start. The closing
+bunch of a header is the bunch number of the cycle in which the header row is written into the interleaver.

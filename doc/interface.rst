@@ -131,8 +131,8 @@ low-priority channels, from channel 0 upwards.
   FIFO head in every cycle and counts it as a loss. Discarded heads are never picked.
 - While the derandomizer holds 248 words or more, no head is picked.
 
-The threshold in force is the high one while the trigger window is open, else the low one. A threshold is
-clamped to at most 247, so discards always start before picking stops. The trigger window opens within
+The threshold in force is the high one while the trigger window is open, else the low one. A threshold
+written above 247 is stored as 247 and reads back as 247, so discards always start before picking stops. The trigger window opens within
 four cycles of a ``trg_accept`` and stays open for ``TRIGGER_WINDOW`` bunches after the last accept. A value
 of 0 keeps it closed.
 
@@ -223,7 +223,8 @@ Transfers are four-phase handshakes in the ``clk_sc`` domain. Inputs are sampled
 1. Raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. Hold them all until
    ``reg_ack`` rises.
 2. ``reg_ack`` rises once the access is done. For a read, ``reg_rdata`` is valid from the same edge and
-   stays unchanged while ``reg_ack`` is high.
+   stays unchanged while ``reg_ack`` is high. After a write, ``reg_rdata`` shows the register's value from
+   before the write.
 3. Drop ``reg_req``.
 4. ``reg_ack`` falls. A new request can be raised in the cycle after ``reg_ack`` is seen low.
 
@@ -289,6 +290,8 @@ Memory test
 Raise ``mbist_en`` to test all 15 SRAMs. The test runs March C- on port A of every SRAM and then on port B,
 about 5,200 cycles in all. While ``mbist_en`` is high the readout is held idle. Hits are not taken, the
 lanes send idle blocks and the trigger field goes on. Words that were in flight when ``mbist_en`` rose are
-lost. ``mbist_done`` rises at the end and ``mbist_fail`` tells whether any SRAM failed. The fail map names
-the SRAMs. After the test, keep the lanes idle and reset the word domain before functional use. The lanes
+lost. The lanes still send an alignment marker once in 1,024 blocks. ``mbist_done`` rises at the end and
+``mbist_fail`` tells whether any SRAM failed. ``mbist_fail`` is the OR of the fail map, which names the SRAMs
+and is cleared when a test starts. If ``mbist_en`` falls before ``mbist_done`` rises, the test stops,
+``BIST_EN`` falls after two quiet cycles and ``mbist_done`` stays low. After the test, keep the lanes idle and reset the word domain before functional use. The lanes
 go on sending idle blocks until that reset.

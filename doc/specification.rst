@@ -138,8 +138,9 @@ is enabled and its FIFO was not full at the start of the cycle. A hit that finds
 and counted. A disabled channel's FIFO is emptied and its hits are ignored without counting. Each entry is
 clocked through its own clock gate, which opens only for the write into that entry.
 
-The arrival bunch is the bunch number of the cycle in which the hit was on the pins. The top delivers the
-bunch number early by the pipeline delay, so the partition stores its registered ``bunch_count`` as it is.
+The arrival bunch is the bunch number of the cycle in which the hit was on the pins. The top drives
+``bunch_count`` with the bunch number of the current cycle, and the partition stores its registered copy
+when it writes the hit into the FIFO, one cycle after the pins.
 
 Readout arbiter
 ~~~~~~~~~~~~~~~
@@ -209,8 +210,8 @@ Bunch and trigger
 ~~~~~~~~~~~~~~~~~
 
 ``trg_accept`` and ``trg_bunch_reset`` are registered at the west edge. The bunch counter counts every
-cycle, and the count sent to the partitions runs ahead by their pipeline delay, so that the stored arrival
-bunch is the bunch of the cycle in which the hit was on the pins. The trigger window counter loads
+cycle and restarts at 0 in the cycle after the registered pulse, which is two cycles after the pulse was
+on the pin. The trigger window counter loads
 ``TRIGGER_WINDOW`` at each accept and counts down. ``thr_select`` is high while it is not zero.
 
 Merge arbiter and receive FIFOs
