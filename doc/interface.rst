@@ -110,7 +110,7 @@ Group ``g`` holds channels ``16g`` to ``16g+15``. Channel ``16g+k`` is channel `
 the channel number that its records carry. Outside the memory test, a hit presented on an enabled channel
 is either sent on lane ``g`` or counted in that channel's loss counter. A hit on a disabled channel is ignored and not counted.
 
-Each channel has a FIFO of 3 hits. A hit that finds its FIFO full is dropped and counted. A FIFO that was
+Each channel has a FIFO of 4 hits. A hit that finds its FIFO full is dropped and counted. A FIFO that was
 full at the start of a cycle stays full for the hit of that cycle, even if its oldest hit leaves in the same
 cycle.
 

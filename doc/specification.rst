@@ -132,8 +132,11 @@ register.
 Ingest
 ~~~~~~
 
-The input register takes the 16 hits and valids. Each channel has a FIFO of ``FIFO_DEPTH`` entries (3,
-allowed 2 to 4), each entry holding the hit and its 8-bit arrival bunch. A hit is written when its channel
+The input register takes the 16 hits and valids. Each channel has a FIFO of ``FIFO_DEPTH`` entries, each entry
+holding the hit and its 8-bit arrival bunch. The depth was planned at 3 and may lie between 2 and 4. The first
+synthesis gave about 7,800, 9,300 and 10,200 cells a partition for depths 2, 3 and 4, all below the estimate
+of 15,000, so the depth is 4, the nearest to the estimate. With depth 2 a lone channel could not take one hit
+a cycle, because its head waits for the hit behind it. A hit is written when its channel
 is enabled and its FIFO was not full at the start of the cycle. A hit that finds its FIFO full is dropped
 and counted. A disabled channel's FIFO is emptied and its hits are ignored without counting. Each entry is
 clocked through its own clock gate, which opens only for the write into that entry.
@@ -150,8 +153,14 @@ the pick, which pops up to two FIFO heads and records their channels and entry n
 takes the picked entries' hits and bunches; and the packer. A popped entry is not overwritten in the
 cycle after its pop, because a FIFO that was full at the start of a cycle takes no hit in that cycle.
 
-The derandomizer level that the arbiter compares is the number of words written into the derandomizer and
-not yet read from it. At most three words are in flight between the pick and the write, so stopping at 248
+A head's age is the bunch number of the pick cycle, from the registered ``bunch_count``, less its arrival
+bunch, modulo 256, so a hit has age 1 in the first cycle in which it can be picked. A FIFO pops at most one
+head a cycle, so a low-priority channel that discards picks nothing in that cycle.
+
+The derandomizer level that the arbiter compares counts a word from the cycle in which it enters the SRAM
+write register until its read is issued on port B. The prefetched words and the word in the output register
+are not counted. The threshold and stop comparisons use the level of the cycle before, and ``thr_select``
+and ``cfg_low_priority`` act on discards one cycle after their port registers. At most three words are in flight between the pick and the write, so stopping at 248
 keeps the 256 words from overflowing. The comparisons are registered, which adds one more cycle and one
 more word.
 
@@ -189,7 +198,7 @@ Loss counters
 
 Each channel has a 16-bit saturating counter that adds its drop and its discard of the cycle. ``cnt_read``
 with ``cnt_sel`` (both registered) loads the selected counter into ``cnt_value`` and clears it, keeping the
-loss of that cycle. ``cnt_value`` is valid two cycles after the top's request leaves its register.
+loss of that cycle. Each cycle in which ``cnt_read`` is high is one read, so the top raises it for one cycle. ``cnt_value`` is valid two cycles after the top's request leaves its register.
 ``loss_flag`` is registered and high in the cycle after any loss of the group.
 
 Memory test collar
@@ -198,7 +207,10 @@ Memory test collar
 The collar registers the controller's command beside the SRAMs and drives their BIST ports, on port A or
 port B as ``mbist_port_b`` says. Each read is compared with ``mbist_data`` replicated over the word, and any
 mismatch sets the sticky ``mbist_fail`` until ``mbist_clear``. While ``mbist_en`` is high, the functional
-enables of the SRAMs are held off, no head is picked, no word is sent and no hit is taken. The datasheet
+enables of the SRAMs are held off, no head is picked, no word is sent and no hit is taken. The FIFOs keep
+their hits, nothing is discarded or counted, and a word in the packer when ``mbist_en`` rises is dropped at
+the SRAM write. ``mbist_fail`` includes the result of a read whose command was on the partition's ports four
+cycles earlier. The datasheet
 allows no read or write in the cycle before or after a BIST enable changes. The functional enables are
 therefore released one cycle after ``BIST_EN`` falls, from the same register stage that drives it, and the
 controller leaves two quiet cycles on each side.
