@@ -80,7 +80,8 @@
   "spec": "doc/specification.rst",
   "model": "model/ulf_link.py",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "ulf_group"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
