@@ -13,8 +13,8 @@ module ulf_bunch_trigger (
   output logic [3:0]  thr_select
 );
 
-  // The pulse is seen here one cycle after the pins and acts one cycle later, which makes bunch 2
-  localparam logic [7:0] BUNCH_AFTER_RESET = 8'd2;
+  // Start from 0 in the cycle that the registered pulse reaches, two cycles after the pins
+  localparam logic [7:0] BUNCH_AFTER_RESET = 8'd0;
 
   logic       accept;
   logic       bunch_reset;

@@ -1,0 +1,174 @@
+// Two-port 256x32 SRAM behavioural model
+
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic        B_REN,
+  input  logic [7:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic        B_DLY,
+  output logic [31:0] B_DOUT,
+  input  logic [31:0] B_BM,
+  input  logic        B_BIST_CLK,
+  input  logic        B_BIST_EN,
+  input  logic        B_BIST_MEN,
+  input  logic        B_BIST_WEN,
+  input  logic        B_BIST_REN,
+  input  logic [7:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN,
+  input  logic [31:0] B_BIST_BM
+);
+
+  logic [31:0] memory [256];
+
+  // Port selection by BIST enable
+  logic        a_enable;
+  logic        a_write;
+  logic        a_read;
+  logic [7:0]  a_address;
+  logic [31:0] a_data;
+  logic [31:0] a_mask;
+  logic        b_enable;
+  logic        b_write;
+  logic        b_read;
+  logic [7:0]  b_address;
+  logic [31:0] b_data;
+  logic [31:0] b_mask;
+
+  assign a_enable  = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  assign a_write   = a_enable & (A_BIST_EN ? A_BIST_WEN : A_WEN);
+  assign a_read    = a_enable & (A_BIST_EN ? A_BIST_REN : A_REN);
+  assign a_address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  assign a_data    = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  assign a_mask    = A_BIST_EN ? A_BIST_BM : A_BM;
+  assign b_enable  = B_BIST_EN ? B_BIST_MEN : B_MEN;
+  assign b_write   = b_enable & (B_BIST_EN ? B_BIST_WEN : B_WEN);
+  assign b_read    = b_enable & (B_BIST_EN ? B_BIST_REN : B_REN);
+  assign b_address = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+  assign b_data    = B_BIST_EN ? B_BIST_DIN : B_DIN;
+  assign b_mask    = B_BIST_EN ? B_BIST_BM : B_BM;
+
+  // Fault hook
+  bit    fault_here;
+  string fault_scope_seen;
+
+  initial begin
+    fault_here = 1'b0;
+    fault_scope_seen = "";
+  end
+
+  function automatic bit scope_matches(string path, string scope);
+    int length;
+    length = scope.len();
+    if (length == 0) begin
+      return 1'b0;
+    end
+    for (int i = 0; i + length <= path.len(); i++) begin
+      if (path.substr(i, i + length - 1) == scope) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] faulty(logic [7:0] address, logic [31:0] value);
+    logic [31:0] result;
+    result = value;
+    if (ulf_tb_pkg::sram_fault_enable) begin
+      if (ulf_tb_pkg::sram_fault_scope != fault_scope_seen) begin
+        fault_scope_seen = ulf_tb_pkg::sram_fault_scope;
+        fault_here = scope_matches($sformatf("%m"), fault_scope_seen);
+      end
+      if (fault_here && int'(address) == ulf_tb_pkg::sram_fault_address) begin
+        result[ulf_tb_pkg::sram_fault_bit] = ulf_tb_pkg::sram_fault_value;
+        ulf_tb_pkg::sram_fault_hits++;
+      end
+    end
+    return result;
+  endfunction
+
+  // Port collision and BIST enable quiet cycles
+  logic a_bist_before;
+  logic b_bist_before;
+  logic a_active_before;
+  logic b_active_before;
+
+  initial begin
+    a_bist_before = 1'b0;
+    b_bist_before = 1'b0;
+    a_active_before = 1'b0;
+    b_active_before = 1'b0;
+  end
+
+  // Interleaver blocks are the address halves, and a partition's derandomizer is one ring
+  bit block_check;
+  initial begin
+    block_check = !scope_matches($sformatf("%m"), ulf_tb_pkg::sram_block_check_skip);
+  end
+
+  always @(posedge A_CLK) begin
+    if (a_enable && b_enable && (a_read || a_write) && (b_read || b_write) && a_address == b_address) begin
+      $error("%m: ports A and B address row %0d in one cycle", a_address);
+    end
+    if (block_check && !A_BIST_EN && !B_BIST_EN && a_enable && b_enable && (a_read || a_write) && (b_read || b_write)
+        && a_address[7] == b_address[7]) begin
+      $error("%m: ports A and B address block %0d in one cycle", a_address[7]);
+    end
+    if (A_BIST_EN !== a_bist_before && ((a_read || a_write) || a_active_before)) begin
+      $error("%m: port A access next to a change of A_BIST_EN");
+    end
+    a_bist_before <= A_BIST_EN;
+    a_active_before <= a_read | a_write;
+  end
+
+  always @(posedge B_CLK) begin
+    if (B_BIST_EN !== b_bist_before && ((b_read || b_write) || b_active_before)) begin
+      $error("%m: port B access next to a change of B_BIST_EN");
+    end
+    b_bist_before <= B_BIST_EN;
+    b_active_before <= b_read | b_write;
+  end
+
+  // Port A
+  always @(posedge A_CLK) begin
+    if (a_write) begin
+      memory[a_address] <= (memory[a_address] & ~a_mask) | (a_data & a_mask);
+    end
+    if (a_read && a_write) begin
+      A_DOUT <= faulty(a_address, (memory[a_address] & ~a_mask) | (a_data & a_mask));
+    end else if (a_read) begin
+      A_DOUT <= faulty(a_address, memory[a_address]);
+    end
+  end
+
+  // Port B
+  always @(posedge B_CLK) begin
+    if (b_write) begin
+      memory[b_address] <= (memory[b_address] & ~b_mask) | (b_data & b_mask);
+    end
+    if (b_read && b_write) begin
+      B_DOUT <= faulty(b_address, (memory[b_address] & ~b_mask) | (b_data & b_mask));
+    end else if (b_read) begin
+      B_DOUT <= faulty(b_address, memory[b_address]);
+    end
+  end
+
+endmodule
