@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+# Flat sessions of both levels at each mode and corner
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+MODES = ["func", "shift", "mbist"]
+CORNERS = ["slow", "fast"]
+STAGES = ["6_final", "5_route", "4_cts", "3_place"]
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
+SCRIPTS = {"timing": "flat_timing.tcl", "clock": "clock_report.tcl"}
+FOLDERS = {"timing": "flat_timing", "clock": "clock_report"}
+
+
+def say(message):
+    print(f"flat_sessions: {message}", flush=True)
+
+
+def finish(passed, reason):
+    say(f"{'PASS' if passed else 'FAIL'} {reason}")
+    sys.exit(0 if passed else 1)
+
+
+def latest_db(level):
+    results = ROOT / f"build/flow/{level}/results/ihp-sg13g2/{level}/base"
+    for stage in STAGES:
+        if (results / f"{stage}.odb").is_file():
+            return stage, results / f"{stage}.odb"
+    finish(False, f"no placed database of {level} in {results}")
+
+
+# Write a level's netlist and its parasitics estimated from placement
+def estimate(level, build):
+    stage, db = latest_db(level)
+    env = dict(os.environ, ULF_ODB=str(db), ULF_SPEF=str(build / f"{level}.spef"),
+               ULF_NETLIST=str(build / f"{level}.v"), PLATFORM_DIR=str(PLATFORM))
+    if level == "cesena_ulf":
+        env["ULF_EXTRA_LIBS"] = str(ROOT / "build/flow/ulf_group/views/ulf_group_slow.lib")
+    say(f"estimating parasitics of {level} from {db}")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
+                             str(ROOT / "scripts/estimate_spef.tcl")], env=env, capture_output=True, text=True,
+                            timeout=1800)
+    (build / f"{level}_estimate.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or "estimate_spef: wrote" not in result.stdout:
+        print(result.stdout[-2000:] + result.stderr[-2000:])
+        finish(False, f"parasitic estimation of {level} failed")
+    return stage
+
+
+# Drop the parasitics of the first net that drives a cell, leaving its driver unannotated
+def broken_spef(source, target):
+    text = source.read_text()
+    match = re.search(r"\*D_NET .*?\*END\n", text, re.S)
+    if not match:
+        finish(False, f"no net in {source}")
+    target.write_text(text[:match.start()] + text[match.end():])
+    say(f"broken copy {target}: parasitics of '{match.group(0).split()[1]}' removed")
+
+
+def session(check, mode, corner, inputs, build):
+    log = build / f"{check}_{mode}_{corner}.log"
+    env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TREE=inputs["tree"],
+               FLAT_TOP_NETLIST=str(inputs["top_netlist"]), FLAT_GROUP_NETLIST=str(inputs["group_netlist"]),
+               FLAT_TOP_SPEF=str(inputs["top_spef"]).format(corner=corner),
+               FLAT_GROUP_SPEF=str(inputs["group_spef"]).format(corner=corner))
+    if inputs["limits"].get(mode):
+        env["FLAT_CLOCK_SLEW_LIMIT"] = inputs["limits"][mode]
+    say(f"{check} {mode} {corner}: starting, log in {log}")
+    try:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                                 str(ROOT / "scripts" / SCRIPTS[check])], env=env, capture_output=True, text=True,
+                                timeout=3600)
+        output = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        output, code = "flat: FAIL time-out\n", 1
+    log.write_text(output)
+    lines = [line for line in output.splitlines() if line.startswith(("flat: RESULT", "clock: RESULT"))]
+    errors = [line for line in output.splitlines() if re.match(r"(Error|\[ERROR)", line)]
+    passed = code == 0 and bool(lines) and not errors and re.search(r"^(flat|clock): PASS", output, re.M)
+    for line in errors[:5] + [l for l in output.splitlines() if re.match(r"(flat|clock): (FAIL|PASS)", l)]:
+        say(f"{check} {mode} {corner}: {line}")
+    return mode, corner, passed, lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=sorted(SCRIPTS))
+    parser.add_argument("--top-netlist", type=Path)
+    parser.add_argument("--group-netlist", type=Path)
+    parser.add_argument("--top-spef", help="path with {corner} where the file differs by corner")
+    parser.add_argument("--group-spef", help="path with {corner} where the file differs by corner")
+    parser.add_argument("--tree", choices=["0", "1"], help="whether the clock tree is built (default: from the inputs)")
+    parser.add_argument("--build", type=Path)
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--selftest-bad", action="store_true",
+                        help="timing: drop one partition net's parasitics; clock: hold the clock slew to 0.1 ns")
+    args = parser.parse_args()
+
+    if not shutil.which("sta") or not shutil.which("openroad"):
+        finish(False, "sta or openroad not found")
+    build = args.build or ROOT / "build/checks" / FOLDERS[args.check] / ("bad" if args.selftest_bad else "")
+    build.mkdir(parents=True, exist_ok=True)
+
+    # Inputs: given, else from sign-off runs of both levels, else estimated from the placed databases
+    signoff = {level: ROOT / f"build/signoff/{level}" for level in ("cesena_ulf", "ulf_group")}
+    inputs = {"top_netlist": args.top_netlist, "group_netlist": args.group_netlist,
+              "top_spef": args.top_spef, "group_spef": args.group_spef, "tree": args.tree}
+    source = "given files"
+    if not all(inputs[k] for k in ("top_netlist", "group_netlist", "top_spef", "group_spef")):
+        ready = all((signoff[level] / "layout/final.v").is_file() and
+                    all((signoff[level] / f"parasitics/{corner}.spef").is_file() for corner in CORNERS)
+                    for level in signoff)
+        if ready:
+            source = "sign-off layouts and extracted parasitics"
+            inputs.update(top_netlist=signoff["cesena_ulf"] / "layout/final.v",
+                          group_netlist=signoff["ulf_group"] / "layout/final.v",
+                          top_spef=str(signoff["cesena_ulf"] / "parasitics/{corner}.spef"),
+                          group_spef=str(signoff["ulf_group"] / "parasitics/{corner}.spef"))
+            inputs["tree"] = inputs["tree"] or "1"
+        else:
+            stages = [estimate(level, build) for level in ("ulf_group", "cesena_ulf")]
+            source = (f"placed databases ({stages[0]} and {stages[1]}) with parasitics estimated from placement, "
+                      "one set for both corners")
+            inputs.update(top_netlist=build / "cesena_ulf.v", group_netlist=build / "ulf_group.v",
+                          top_spef=build / "cesena_ulf.spef", group_spef=build / "ulf_group.spef")
+            inputs["tree"] = inputs["tree"] or ("0" if "3_place" in stages else "1")
+    inputs["tree"] = inputs["tree"] or "1"
+    say(f"inputs: {source}, clock tree built {inputs['tree']}")
+    if args.selftest_bad and args.check == "timing":
+        broken_spef(Path(str(inputs["group_spef"]).format(corner="slow")), build / "ulf_group_broken.spef")
+        inputs["group_spef"] = build / "ulf_group_broken.spef"
+
+    # Clock slew limit of each mode, where its constraints set one on clock paths
+    limits = {}
+    if args.check == "clock":
+        for mode in MODES:
+            sdc = ROOT / f"constraints/cesena_ulf_{mode}.sdc"
+            files = [sdc] + [ROOT / "constraints" / name for name in
+                             re.findall(r"source \[file join \$here (\S+)\]", sdc.read_text())]
+            for path in files:
+                for line in path.read_text().splitlines():
+                    if re.match(r"\s*set_max_transition\b.*-clock_path", line):
+                        limits[mode] = re.findall(r"\s(\d+\.?\d*)(?:\s|$)", line)[0]
+                        say(f"{mode}: clock path slew limit {limits[mode]} ns in {path.name}")
+            if args.selftest_bad:
+                limits[mode] = "0.1"
+                say(f"{mode}: clock path slew limit forced to 0.1 ns, which no tree here meets")
+    # Six sessions, a few at a time, one thread each
+    inputs["limits"] = limits
+    jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
+    with ThreadPoolExecutor(max_workers=min(args.jobs, 4)) as pool:
+        results = list(pool.map(lambda job: session(args.check, *job, inputs, build), jobs))
+
+    # Summary table, one column for each figure of the sessions
+    rows = []
+    for mode, corner, passed, lines in results:
+        figures = dict(zip(lines[0].split()[4::2], lines[0].split()[5::2])) if lines else {}
+        rows.append({"mode": mode, "corner": corner, **figures, "result": "PASS" if passed else "FAIL"})
+    keys = list(dict.fromkeys(key for row in rows for key in row))
+    widths = {key: max(len(key), *(len(row.get(key, "")) for row in rows)) for key in keys}
+    table = build / "summary.txt"
+    with open(table, "w") as out:
+        out.write(f"Flat {args.check} of cesena_ulf with four ulf_group instances, from {source}\n\n")
+        out.write("  ".join(key.ljust(widths[key]) for key in keys) + "\n")
+        for row in rows:
+            out.write("  ".join(row.get(key, "-").ljust(widths[key]) for key in keys) + "\n")
+    print(table.read_text(), end="")
+    failed = [f"{row['mode']} {row['corner']}" for row in rows if row["result"] != "PASS"]
+    if failed:
+        finish(False, f"{len(failed)} of {len(rows)} sessions failed: {', '.join(failed)}")
+    finish(True, f"{len(rows)} sessions, table in {table}")
+
+
+if __name__ == "__main__":
+    main()
