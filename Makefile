@@ -1,0 +1,190 @@
+# Cesena-ULF build
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+FLOW_WORK := $(CURDIR)/build/flow
+LEVELS := ulf_group cesena_ulf
+STAGES := synth floorplan gp place cts route final
+
+.PHONY: all help flow plan ci-flow FORCE
+all: flow
+
+help:
+	@echo "make LEVEL-STAGE     LEVEL in: $(LEVELS); STAGE in: $(STAGES) views report image check"
+	@echo "make plan            outlines from both synthesized netlists into flow/outline.json"
+	@echo "make ci-flow         ulf_group through global placement, with its checks"
+	@echo "make flow            both levels to the final database"
+
+# Threads of each stage
+THREADS_synth := 4
+THREADS_floorplan := 4
+THREADS_gp := 4
+THREADS_place := 4
+THREADS_cts := 4
+THREADS_route := 8
+THREADS_final := 4
+THREADS_views := 4
+
+# Run ORFS steps of a level, as in $(call orfs,LEVEL,STAGE) do-step
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_WORK)/$(1) NUM_CORES=$(THREADS_$(2))
+results = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/base
+stamps = $(FLOW_WORK)/$(1)/stamps
+
+# Inputs of each stage beside the stage before it, where FILE:SECTION takes one section of a configuration
+RTL := $(sort $(wildcard rtl/*.sv))
+COMMON_TCL := flow/common/floorplan_procs.tcl flow/common/scan_replace.tcl flow/common/make_tracks.tcl \
+  flow/common/fastroute.tcl flow/common/tapcell.tcl flow/common/supply_connect.tcl
+inputs_synth = $(RTL) $(addprefix constraints/$(1)_,flow.sdc common.sdc word_budgets.sdc) flow/common/sram.mk flow/$(1)/config.mk:Synthesis \
+  $(wildcard flow/$(1)/synth.tcl)
+inputs_floorplan = $(FLOW_WORK)/$(1)/floorplan/outline.mk $(FLOW_WORK)/$(1)/floorplan/footprint.tcl $(COMMON_TCL) \
+  flow/$(1)/pdn.tcl flow/$(1)/config.mk:Floorplan \
+  $(wildcard flow/$(1)/supply_pins.tcl) \
+  $(if $(filter cesena_ulf,$(1)),$(wildcard $(FLOW_WORK)/ulf_group/views/*))
+inputs_gp = flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl flow/$(1)/config.mk:Placement
+inputs_place = flow/$(1)/config.mk:Placement
+inputs_cts = flow/common/post_cts.tcl flow/$(1)/config.mk:Clock\ tree
+inputs_route = flow/$(1)/config.mk:Routing
+inputs_final = flow/$(1)/config.mk:Final
+inputs_views = flow/$(1)/config.mk:Views
+
+# Steps of each stage
+define steps_synth
+	$(call orfs,$(1),synth) do-yosys-canonicalize do-yosys
+	$(if $(filter ulf_group,$(1)),$(call orfs,$(1),synth) do-1_synth)
+endef
+
+# Write the floorplan script before hashing, so that the floorplan reruns only when the script's output changes
+define prepare_floorplan
+	@$(PYTHON) flow/floorplan.py tcl --level $(1) --plan flow/outline.json --out $(FLOW_WORK)/$(1)/floorplan > /dev/null
+endef
+
+define steps_floorplan
+	$(if $(filter cesena_ulf,$(1)),$(call orfs,$(1),floorplan) do-1_synth)
+	$(call orfs,$(1),floorplan) do-2_1_floorplan
+	@echo "flow: macros stay where the floorplan put them, the stock macro placer is not run"
+	cp $(call results,$(1))/2_1_floorplan.odb $(call results,$(1))/2_2_floorplan_macro.odb
+	$(call orfs,$(1),floorplan) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+endef
+
+define steps_gp
+	$(call orfs,$(1),gp) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+endef
+
+define steps_place
+	$(call orfs,$(1),place) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+endef
+
+define steps_cts
+	$(call orfs,$(1),cts) do-4_1_cts do-4_cts
+endef
+
+define steps_route
+	$(call orfs,$(1),route) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+define steps_final
+	$(call orfs,$(1),final) do-finish do-gds
+endef
+
+# Write each timing view in a session of its own, since a session with several corners gives every view the slow clock-to-output
+# Name each view's library after its corner, since OpenROAD keeps only the first of two libraries of one name
+define steps_views
+	mkdir -p $(FLOW_WORK)/$(1)/views
+	for corner in slow typ fast; do \
+	  $(call orfs,$(1),views) do-generate_abstract CORNERS=$$$$corner || exit 1; \
+	  sed 's/^library ($(1))/library ($(1)_'$$$$corner')/' $(call results,$(1))/$(1)_$$$$corner.lib \
+	    > $(FLOW_WORK)/$(1)/views/$(1)_$$$$corner.lib || exit 1; \
+	done
+	cp $(call results,$(1))/$(1).lef $(FLOW_WORK)/$(1)/views/$(1).lef
+endef
+
+# Stage before each stage
+before_floorplan = synth
+before_gp = floorplan
+before_place = gp
+before_cts = place
+before_route = cts
+before_final = route
+before_views = place
+
+# Rules of one stage of one level, which reruns when the hash of its inputs or the stage before it changes
+define stage_rules
+$(call stamps,$(1))/$(2).hash: FORCE
+	$(call prepare_$(2),$(1))
+	@$(PYTHON) flow/stage_hash.py $$@ $(call inputs_$(2),$(1))
+
+$(call stamps,$(1))/$(2).done: $(call stamps,$(1))/$(2).hash \
+  $(if $(before_$(2)),$(call stamps,$(1))/$(before_$(2)).done) \
+  $(if $(and $(filter cesena_ulf,$(1)),$(filter floorplan,$(2))),$(call stamps,ulf_group)/views.done)
+	@echo "flow: $(1) $(2)"
+	$(call steps_$(2),$(1))
+	touch $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(call stamps,$(1))/$(2).done
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views,$(eval $(call stage_rules,$(level),$(stage)))))
+
+flow: ulf_group-final cesena_ulf-final
+
+# Outlines from the first synthesis of both levels, fixed at RTL freeze
+plan: ulf_group-synth cesena_ulf-synth
+	$(PYTHON) flow/floorplan.py plan --group-netlist $(call results,ulf_group)/1_2_yosys.v \
+	  --top-netlist $(call results,cesena_ulf)/1_2_yosys.v --out flow/outline.json
+
+# Timing of a level's database, as in make LEVEL-report STAGE=3_place MODE=func CORNER=slow
+STAGE ?= 3_place
+MODE ?= func
+CORNER ?= slow
+$(foreach level,$(LEVELS),$(eval .PHONY: $(level)-report))
+$(foreach level,$(LEVELS),$(eval $(level)-report: ; \
+  ULF_LEVEL=$(level) ULF_CORNER=$$(CORNER) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  ULF_ODB=$(call results,$(level))/$$(STAGE).odb ULF_SDC=constraints/$(level)_$$(MODE).sdc \
+  ULF_EXTRA_LIBS="$(wildcard $(FLOW_WORK)/ulf_group/views/*.lib)" \
+  $(OPENROAD) -no_init -threads 4 -exit flow/common/report_timing.tcl \
+  | tee $(FLOW_WORK)/$(level)/timing_$$(STAGE)_$$(MODE)_$$(CORNER).log))
+
+# Layout picture of a level's database, as in make LEVEL-image STAGE=3_place
+$(foreach level,$(LEVELS),$(eval .PHONY: $(level)-image))
+$(foreach level,$(LEVELS),$(eval $(level)-image: ; \
+  ULF_ODB=$(call results,$(level))/$$(STAGE).odb ULF_IMAGE=$(FLOW_WORK)/$(level)/$(level)_$$(STAGE).png \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit flow/common/save_image.tcl))
+
+# Floorplan and scan targets of a level's placed database
+$(foreach level,$(LEVELS),$(eval .PHONY: $(level)-check))
+$(foreach level,$(LEVELS),$(eval $(level)-check: ; \
+  $(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py --level $(level) \
+  --floorplan $(call results,$(level))/2_floorplan.odb --placed $(call results,$(level))/3_place.odb \
+  --config flow/$(level)/config.mk --plan flow/outline.json))
+
+# Show the floorplan check failing on a partition whose east SRAM faces outward
+.PHONY: check-floorplan-fails
+check-floorplan-fails:
+	mkdir -p $(FLOW_WORK)/cases
+	ULF_ODB=$(call results,ulf_group)/3_place.odb ULF_BAD_ODB=$(FLOW_WORK)/cases/outward_sram.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan_outward_sram.tcl
+	@$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py --level ulf_group \
+	  --floorplan $(call results,ulf_group)/2_floorplan.odb --placed $(FLOW_WORK)/cases/outward_sram.odb \
+	  --config flow/ulf_group/config.mk --plan flow/outline.json > $(FLOW_WORK)/cases/outward_sram.log 2>&1; \
+	  status=$$?; cat $(FLOW_WORK)/cases/outward_sram.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-fails: the check passed a bad floorplan"; exit 1; fi
+	@grep -q "SRAM 1 is R90 with pins facing east" $(FLOW_WORK)/cases/outward_sram.log
+	@echo "check-floorplan-fails: the check failed as it should"
+
+# The partition through global placement, failing on unconstrained endpoints, unmatched constraints,
+# illegal macros and unconnected supplies
+CI_SDC ?= constraints/ulf_group_flow.sdc
+ci-flow: ulf_group-gp
+	ULF_ODB=$(call results,ulf_group)/3_3_place_gp.odb ULF_SDC=$(CURDIR)/$(CI_SDC) \
+	  ULF_CONSTRAINTS=$(CURDIR)/constraints PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(OPENROAD) -no_init -threads 4 -exit flow/common/check_placed.tcl 2>&1 | tee $(FLOW_WORK)/ulf_group/ci_flow.log
+	@if grep "STA-036[0-9]\|STA-047[0-9]" $(FLOW_WORK)/ulf_group/ci_flow.log; then \
+	  echo "ci-flow: FAIL, a constraint matches nothing"; exit 1; fi
+	@if grep -q "^check: FAIL" $(FLOW_WORK)/ulf_group/ci_flow.log; then echo "ci-flow: FAIL"; exit 1; fi
+	@grep -q "^check: PASS" $(FLOW_WORK)/ulf_group/ci_flow.log || { echo "ci-flow: FAIL, the check did not finish"; exit 1; }
+	@echo "ci-flow: PASS"
+
+FORCE:

@@ -1,0 +1,34 @@
+# Partition constraints shared by the modes
+
+# Clock
+create_clock -name clk_word -period $word_period [get_ports clk_word]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port groups
+set channel_inputs [get_ports {ch_data[*] ch_valid[*]}]
+set registered_inputs [get_ports {
+  rd_credit bunch_count[*] thr_select
+  cfg_enable[*] cfg_low_priority[*] cfg_thr_low[*] cfg_thr_high[*] cfg_half_wait[*]
+  cnt_sel[*] cnt_read
+  mbist_sram_en mbist_port_b mbist_write mbist_read mbist_addr[*] mbist_data mbist_clear
+}]
+set registered_outputs [get_ports {rd_data[*] rd_tag[*] rd_valid trig_prim[*] loss_flag cnt_value[*] mbist_fail}]
+set test_inputs [get_ports {test_mode scan_en mbist_en scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set reset_input [get_ports rst_word_n]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_word]

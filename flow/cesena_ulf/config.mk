@@ -1,0 +1,60 @@
+# Top cesena_ulf with four hardened ulf_group partitions
+
+ULF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+ULF_RTL_FILES ?= $(sort $(wildcard $(ULF_ROOT)/rtl/*.sv))
+ULF_FLOOR_DIR ?= $(WORK_HOME)/floorplan
+ULF_GROUP_VIEWS ?= $(WORK_HOME)/../ulf_group/views
+
+export ULF_ROOT
+export DESIGN_NAME = cesena_ulf
+export PLATFORM = ihp-sg13g2
+export ULF_FLOW_SDC = $(ULF_ROOT)/constraints/$(DESIGN_NAME)_flow.sdc
+export ULF_CONSTRAINTS = $(ULF_ROOT)/constraints
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(ULF_RTL_FILES)
+export SYNTH_BLACKBOXES = ulf_group
+export SYNTH_SCRIPT = $(ULF_ROOT)/flow/cesena_ulf/synth.tcl
+export SDC_FILE = $(ULF_FLOW_SDC)
+export LOAD_ADDITIONAL_FILES = 0
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export CORNERS = slow fast
+include $(ULF_ROOT)/flow/common/sram.mk
+
+# Floorplan
+-include $(ULF_FLOOR_DIR)/outline.mk
+export FOOTPRINT_TCL = $(ULF_FLOOR_DIR)/footprint.tcl
+export POST_FLOORPLAN_TCL = $(ULF_ROOT)/flow/common/scan_replace.tcl
+export MAKE_TRACKS = $(ULF_ROOT)/flow/common/make_tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(ULF_ROOT)/flow/common/fastroute.tcl
+export PDN_TCL = $(ULF_ROOT)/flow/cesena_ulf/pdn.tcl
+export POST_PDN_TCL = $(ULF_ROOT)/flow/cesena_ulf/supply_pins.tcl
+export TAPCELL_TCL = $(ULF_ROOT)/flow/common/tapcell.tcl
+
+# Read the partition views, one timing view a corner, once they exist
+ifneq ($(wildcard $(ULF_GROUP_VIEWS)/ulf_group.lef),)
+export ADDITIONAL_LEFS += $(ULF_GROUP_VIEWS)/ulf_group.lef
+export ADDITIONAL_SLOW_LIBS += $(ULF_GROUP_VIEWS)/ulf_group_slow.lib
+export ADDITIONAL_FAST_LIBS += $(ULF_GROUP_VIEWS)/ulf_group_fast.lib
+endif
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ULF_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl
+export POST_RESIZE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl
+export ULF_SCAN_EDGE = east
+export PLACE_DENSITY = 0.60
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ULF_ROOT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
