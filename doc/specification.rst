@@ -334,7 +334,7 @@ from the functional clock. At the slow corner the clock-to-output time is 5.32 n
 the hold requirement on data and mask pins about 1.06 ns. Every SRAM output therefore goes straight into a
 register placed at the pin, and every input comes from a register at the pin. The clock tree drives each
 SRAM's clock pins at least 1.2 ns ahead of its pin registers at the slow corner, on one local branch, so
-that the lead covers the 1.06 ns hold and 0.05 ns uncertainty less the flop's 0.34 ns clock-to-output,
+that this lead covers the 1.06 ns hold and 0.05 ns uncertainty less the flop's 0.34 ns clock-to-output,
 with the 5% derate on up to 1.5 ns of unshared clock path.
 
 Test

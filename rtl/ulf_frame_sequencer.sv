@@ -54,8 +54,8 @@ module ulf_frame_sequencer (
 
   assign halt = halted | mbist_active;
 
-  // Run the lead step, which the merge arbiter serves one cycle before the SRAM command
-  // Reset leaves the lead at step 1 and the SRAM command stage at step 0, the first marker.
+  // Run the leading step, which the merge arbiter serves one cycle before the SRAM command
+  // Reset leaves the leading step at 1 and the SRAM command stage at step 0, the first marker.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_count <= 10'd1;
@@ -82,7 +82,7 @@ module ulf_frame_sequencer (
 
   assign lead_write = ~lead_marker;
 
-  // Follow the lead by one cycle at the SRAM command stage
+  // Follow the leading step by one cycle at the SRAM command stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_marker <= 1'b1;
