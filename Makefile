@@ -188,3 +188,4 @@ ci-flow: ulf_group-gp
 	@echo "ci-flow: PASS"
 
 FORCE:
+include make/project.mk

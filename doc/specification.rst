@@ -337,6 +337,79 @@ SRAM's clock pins at least 1.2 ns ahead of its pin registers at the slow corner,
 that this lead covers the 1.06 ns hold and 0.05 ns uncertainty less the flop's 0.34 ns clock-to-output,
 with the 5% derate on up to 1.5 ns of unshared clock path.
 
+Floorplan
+---------
+
+The data flows from south to north, so the four partitions stand in a row along the south edge of the die and
+the top's own logic forms a band along the north. ``flow/floorplan.py`` computes every figure below from the
+first synthesis of each level and writes them into ``flow/outline.json``.
+
+Utilization is the standard-cell area, scan flops included, plus the SRAM area, over the core area, counted at
+the floorplan. It is 53% for each partition and for the top, whose core here leaves out the partition outlines
+and the channels between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition ``ulf_group``
+     - Top ``cesena_ulf``
+   * - Cell area (scan flops, no synthesis buffers)
+     - 343,080 um2
+     - 274,161 um2
+   * - SRAM area
+     - 2 x 96,267 um2
+     - 7 x 96,267 um2
+   * - Core area
+     - 1,012,450 um2
+     - 1,795,091 um2 outside the partitions
+   * - Utilization at the floorplan
+     - 52.9%
+     - 52.8%
+   * - Outline
+     - 727.68 um x 1,417.50 um
+     - 3,080.72 um x 2,060.72 um (1.495 : 1)
+
+The partition's width follows from the die. Four partitions and three channels of 30 um, the widest that the
+specification allows, fill the die's width less its 40 um margins, and the partition's height then gives 53%.
+The partitions stand 40 um above the die's south edge. A strip of rows below them, from 5 um up, holds the
+input buffers of the channel pins. The top band runs from 1,457.5 um to 2,020.7 um.
+
+Each partition's two SRAMs are rotated to stand as columns 703 um tall along its west and east edges, from
+its north edge down to 711 um above its south edge, with their pins facing inward. The middle of the partition
+is free of macros, so the readout bus and the trigger field run north without crossing an SRAM. The ingest
+FIFOs are placed in the southern half, near their channel pins. The 400 channel pins of a partition sit on its south
+edge in channel order, right above the die pins of its group. Every other partition pin is on the north edge.
+
+In the top band, the interleaver SRAMs sit unrotated in two rows. SRAMs 0, 2, 4 and 6 form the north row
+with their pins facing south, flush with the core's edges, and the gaps between them are placement
+blockages. SRAMs 1, 3 and 5 form the south row, flipped so that their pins face north. SRAM ``k`` holds row
+bits ``32k+31`` to ``32k`` and stands under the lane that reads them. The channel between the rows holds the
+interleaver's pin registers, the frame builder and trigger stage 5. The merge arbiter sits along the band's
+south edge above the partitions' north pins, and the lane transmitters along its north edge.
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1, with their supply
+pins on TopMetal1. The top routes signals up to TopMetal1 and its grid reaches TopMetal2, whose straps cross
+the partitions' TopMetal1 straps. The TopMetal2 straps are 10 um wide, in pairs 5 um apart, so that lines wider
+than 5 um keep 5 um of spacing. The top is fed only at the ends of its TopMetal2 straps on the east and west
+die edges. The static IR-drop budget of 3% a rail is shared as 1.0% inside a partition and 2.0% at the top.
+
+Clocking
+--------
+
+``clk_word`` enters on the west edge at the band's height. The top's tree runs a trunk east along the band, with
+taps to the band's register groups, the seven SRAMs and the four partition clock pins at the middle of each
+partition's north edge. Each partition builds its own tree from that pin, and the top's tap to a partition
+allows for the partition's insertion delay as its timing view reports it, so that registers at both levels
+see one mean arrival. Port budgets at both levels count from that mean arrival, so insertion delay does not
+enter them, and what remains is the skew among port registers.
+
+Every functional partition port is registered on both sides, except the channel inputs. The partition keeps
+3.0 ns of each such path and the top 4.5 ns for the wire. The channel inputs get an input delay of 3.5 ns at
+the partition (3.0 ns at the die pin and 0.5 ns of top wire). The mode and scan ports get 4.5 ns in
+functional timing and 20 ns in scan shift. ``rst_word_n`` is bounded at 3.0 ns from the partition pin to the
+synchronizer.
+
 Test
 ----
 

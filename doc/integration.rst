@@ -1,0 +1,85 @@
+Integration notes
+=================
+
+Cesena-ULF is delivered as one hardened macro, ``cesena_ulf``, with the four partitions inside it. You place it
+with its south edge against the front-end array and its north edge toward the serializers. This document
+gives what you need to place, connect, time and test it. The ports and registers are in the interface
+specification.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - ``cesena_ulf.gds``, with ``ulf_group.gds`` for the partition cells
+   * - Abstract
+     - ``ulf_group.lef`` (the top's LEF is written by the same target once the top is routed)
+   * - Timing
+     - ``ulf_group_slow.lib``, ``ulf_group_typ.lib``, ``ulf_group_fast.lib``, each written in a session of its own
+   * - Netlists
+     - ``cesena_ulf.v``, ``ulf_group.v``, both from the sign-off run
+   * - Parasitics
+     - ``<level>_slow_1p08V_125C.spef`` and ``<level>_fast_1p32V_m40C.spef``
+   * - Constraints
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_mbist.sdc`` and the files that they source
+
+Placement and power
+-------------------
+
+The outline is a rectangle of 3,080.72 um by 2,060.72 um. The 1,600 channel pins lie on the south edge, with
+group ``g`` under partition ``g``. The four lanes leave on the north edge, lane ``l`` above partition ``l``.
+Trigger, bunch reset, both clocks, both resets and the register port sit on the west edge. Test, scan and
+memory-test pins sit on the east edge.
+
+Signals use Metal1 to TopMetal1. TopMetal2 carries only the macro's power straps, which you feed at their
+ends on the east and west edges. Keep 5 um between your TopMetal2 and the macro's straps where they run side by
+side for more than 50 um. The macro's own share of the static IR-drop budget is 2.0% at the top and 1.0% in a
+partition, which leaves nothing for your grid within a 3% budget.
+
+Timing
+------
+
+The budgets at the die pins count from the mean clock arrival at the macro's registers, so you can time the
+macro from its Liberty view without knowing its insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the macro
+   * - ``ch_data``, ``ch_valid``
+     - ``clk_word``
+     - input delay up to 3.0 ns
+   * - ``lane_data``
+     - ``clk_word``
+     - output delay up to 3.4 ns, 20 fF load
+   * - ``trg_accept``, ``trg_bunch_reset``
+     - ``clk_word``
+     - input delay up to 3.75 ns
+   * - ``reg_*``
+     - ``clk_sc``
+     - 40% of the period on each side
+   * - Every other port
+     - its clock
+     - 40% of the period, 10 fF load
+
+Drive the inputs with at least the strength of ``sg13g2_buf_4``. ``clk_sc`` is asynchronous to ``clk_word``,
+and the macro synchronizes every signal between them. Hold ``test_mode``, ``scan_en`` and ``mbist_en`` low in
+functional use.
+
+Test
+----
+
+The macro has 20 scan chains. Chains 0 to 3 are the top's, and chains ``4+4g`` to ``7+4g`` are those of
+partition ``g``. To shift, hold ``test_mode`` high and ``scan_en`` high, and run ``clk_word`` at up to 25 MHz.
+For a capture, drop ``scan_en`` for one cycle. While ``test_mode`` is high, the slow-control registers are
+clocked by ``clk_word`` and both reset synchronizers pass their resets straight through, so a shift never
+resets the macro. The memory test runs at speed when you raise ``mbist_en`` (see the interface
+specification).

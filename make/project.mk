@@ -1,0 +1,98 @@
+# Project targets: bench, models, own checks, sign-off and hand-off
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 6
+HANDOFF := $(CURDIR)/build/handoff
+
+.PHONY: bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing \
+  check-clocks check-tm2 check-utilization signoff signoff-group signoff-top handoff ci ci-signoff ci-floorplan ci-early
+
+# Testbench runs in Verilator
+bench:
+	bash tb/run.sh
+
+# Test vectors from the reference model (generated files, committed)
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+model-selftest:
+	$(PYTHON) model/selftest.py
+
+# Murphi models of the readout credits and the interleaver pipelines (needs the rumur package, not run in CI)
+model:
+	bash model/murphi/run.sh
+
+# Own checks of what the sign-off tool does not measure
+checks: check-reset check-scan check-flat-timing check-clocks check-tm2 check-utilization
+
+check-reset:
+	$(PYTHON) scripts/reset_xcheck/run.py
+
+check-scan:
+	$(PYTHON) scripts/scan_shift/run.py
+
+check-flat-timing:
+	$(PYTHON) scripts/flat_sessions.py timing
+
+check-clocks:
+	$(PYTHON) scripts/flat_sessions.py clock
+
+check-tm2:
+	$(PYTHON) scripts/tm2_spacing.py --top cesena_ulf $(call results,cesena_ulf)/6_final.gds
+
+check-utilization:
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/utilization.py
+
+# Show each own check failing on its bad input
+checks-selftest:
+	$(PYTHON) scripts/reset_xcheck/run.py --selftest-bad --no-mbist --cycles 1000 | grep "^reset_xcheck: FAIL control outputs unknown"
+	$(PYTHON) scripts/scan_shift/run.py --level ulf_group --selftest-bad swap | grep "ERROR scan_out\[0\] is fed from scan_in\[1\]"
+	$(PYTHON) scripts/scan_shift/run.py --level ulf_group --selftest-bad enable | grep "^scan_shift: FAIL scan shift or capture went wrong"
+	$(PYTHON) scripts/flat_sessions.py timing --selftest-bad | grep -m1 "unannotated drivers"
+	$(PYTHON) scripts/flat_sessions.py clock --selftest-bad | grep -m1 "over the 0.1 ns limit"
+	$(PYTHON) scripts/tm2_spacing.py --selftest-bad | grep "^tm2_spacing: FAIL 3 TopMetal2"
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/utilization.py --selftest-bad | grep "is 45.00 um, over 30.0 um"
+	$(MAKE) --no-print-directory check-floorplan-fails
+
+# Both levels from a clean checkout to GDS, the sign-off tool on each, then the own checks
+signoff: signoff-group signoff-top checks
+
+signoff-group: ulf_group-final ulf_group-views
+	$(SIGNOFF) run signoff/ulf_group.toml -j $(SIGNOFF_CORES) --out build/signoff/ulf_group
+
+signoff-top: signoff-group cesena_ulf-final
+	$(SIGNOFF) run signoff/cesena_ulf.toml -j $(SIGNOFF_CORES) --out build/signoff/cesena_ulf
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+handoff: ulf_group-views cesena_ulf-final
+	mkdir -p $(HANDOFF)
+	cp $(call results,ulf_group)/6_final.gds $(HANDOFF)/ulf_group.gds
+	cp $(FLOW_WORK)/ulf_group/views/ulf_group.lef $(FLOW_WORK)/ulf_group/views/ulf_group_*.lib $(HANDOFF)/
+	cp $(call results,cesena_ulf)/6_final.gds $(HANDOFF)/cesena_ulf.gds
+	for level in $(LEVELS); do \
+	  cp $(CURDIR)/build/signoff/$$level/layout/final.v $(HANDOFF)/$$level.v || exit 1; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    cp $(CURDIR)/build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	  for mode in func shift mbist; do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/ || exit 1; done; \
+	done
+	cp constraints/*_common.sdc constraints/*_word_budgets.sdc $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"
+
+# Checks of every landing
+ci: model-selftest ci-signoff ci-flow ci-floorplan ci-early
+	@echo "ci: PASS"
+
+ci-signoff:
+	$(SIGNOFF) run signoff/cesena_ulf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/ulf_group.toml --only lock,design,bench -j 8 --out build/signoff/ci_group
+
+# Hold the placed partition to the floorplan and scan targets
+ci-floorplan: ulf_group-place
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py --level ulf_group \
+	  --floorplan $(call results,ulf_group)/2_floorplan.odb --placed $(call results,ulf_group)/3_place.odb \
+	  --config flow/ulf_group/config.mk --plan flow/outline.json
+
+ci-early: ulf_group-place cesena_ulf-synth
+	$(SIGNOFF) run signoff/ulf_group.toml --early $(call results,ulf_group)/3_place.odb -j 8
+	$(SIGNOFF) run signoff/cesena_ulf.toml --early $(call results,cesena_ulf)/1_2_yosys.v -j 8
