@@ -287,8 +287,10 @@ A reset of one domain alone meets a transfer in one of these phases:
 Memory test
 -----------
 
-Raise ``mbist_en`` to test all 15 SRAMs. The test runs March C- on port A of every SRAM and then on port B,
-about 5,200 cycles in all. While ``mbist_en`` is high the readout is held idle. Hits are not taken, the
+Raise ``mbist_en`` to test all 15 SRAMs. The test runs March C- on port A of every SRAM and then on port B.
+``mbist_done`` rises at the rising edge of ``clk_word`` that comes exactly 5,147 cycles after the edge that first
+samples ``mbist_en`` high. That is 5,120 March operations (10 for each of 256 addresses on each port) and 27
+cycles to start, to keep ``BIST_EN`` quiet for two cycles on each side and to let the fail flags settle. While ``mbist_en`` is high the readout is held idle. Hits are not taken, the
 lanes send idle blocks and the trigger field goes on. Words that were in flight when ``mbist_en`` rose are
 lost. The lanes still send an alignment marker once in 1,024 blocks. ``mbist_done`` rises at the end and
 ``mbist_fail`` tells whether any SRAM failed. ``mbist_fail`` is the OR of the fail map, which names the SRAMs

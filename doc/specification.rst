@@ -278,7 +278,8 @@ Memory test controller
 The controller starts on the rising edge of ``mbist_en``. It clears the collars' fail flags, raises
 ``BIST_EN`` on all SRAMs, waits two cycles and runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down
 r1 w0, up r0) with all-zero and all-one words, on port A of all 15 SRAMs in parallel and then on port B. It
-then waits two cycles, lowers ``BIST_EN`` and raises ``mbist_done``. The top's seven SRAMs are compared in
+then waits two cycles, lowers ``BIST_EN``, waits 16 cycles for the collars' last comparisons and the fail
+flags to settle, and raises ``mbist_done``. The top's seven SRAMs are compared in
 the top's own collar. A bit of the fail map is set by any mismatch of its SRAM. While ``mbist_en`` is high,
 the receive FIFOs take no word and the lanes send idle blocks. A sticky flag keeps the lanes idle after the
 test until the next word-domain reset.

@@ -70,6 +70,7 @@ module cesena_ulf_tb;
   localparam int FIRST_BLOCK_CYCLES = 9;
   localparam int RELEASE_UNCERTAIN = 4;
   localparam int FIFO_DEPTH = 4;
+  localparam int MBIST_DONE_CYCLES = 5147;
 
   // Run settings
   string  test_name;
@@ -1131,11 +1132,28 @@ module cesena_ulf_tb;
     end
   endtask
 
+  // Every read-write register against the values written, so that no write reaches another register
+  logic [15:0] shadow_enable [4];
+  logic [15:0] shadow_low_priority [4];
+  logic [15:0] shadow_threshold [4];
+
+  task automatic check_configuration(logic [15:0] half_wait, logic [15:0] window, string what);
+    reg_expect(ADDR_HALF_WAIT, half_wait, what);
+    reg_expect(ADDR_TRIGGER_WINDOW, window, what);
+    for (int g = 0; g < 4; g++) begin
+      reg_expect(8'h10 + 8'(4 * g), shadow_enable[g], what);
+      reg_expect(8'h11 + 8'(4 * g), shadow_low_priority[g], what);
+      reg_expect(8'h12 + 8'(4 * g), shadow_threshold[g], what);
+    end
+  endtask
+
   task automatic check_register_access();
     logic [7:0] unmapped [$];
     logic [15:0] value;
     logic [15:0] written;
     logic [15:0] old;
+    logic [15:0] half_wait_old;
+    logic [15:0] window_old;
     $display("bench: register map at cycle %0d", cycle);
     check_register_map("reset value");
     unmapped = '{8'h05, 8'h0F, 8'h13, 8'h1F, 8'h20, 8'h47, 8'h7F, 8'hC0, 8'hE5, 8'hFF};
@@ -1161,12 +1179,19 @@ module cesena_ulf_tb;
       old = {9'd0, written[6:0]};
       reg_expect(ADDR_HALF_WAIT, old, "HALF_WAIT");
     end
+    half_wait_old = old;
     old = 16'h0010;
     for (int round = 0; round < 3; round++) begin
       written = 16'($urandom);
       reg_write_old(ADDR_TRIGGER_WINDOW, written, old, "TRIGGER_WINDOW");
       old = {8'd0, written[7:0]};
       reg_expect(ADDR_TRIGGER_WINDOW, old, "TRIGGER_WINDOW");
+    end
+    window_old = old;
+    for (int g = 0; g < 4; g++) begin
+      shadow_enable[g] = 16'hFFFF;
+      shadow_low_priority[g] = 16'h0000;
+      shadow_threshold[g] = 16'hC080;
     end
     for (int g = 0; g < 4; g++) begin
       old = 16'h0000;
@@ -1176,6 +1201,7 @@ module cesena_ulf_tb;
         old = written;
         reg_expect(8'h11 + 8'(4 * g), old, "LOW_PRIORITY");
       end
+      shadow_low_priority[g] = old;
       old = 16'hC080;
       for (int round = 0; round < 4; round++) begin
         written = 16'($urandom);
@@ -1186,15 +1212,24 @@ module cesena_ulf_tb;
         old = {clamp_threshold(written[15:8]), clamp_threshold(written[7:0])};
         reg_expect(8'h12 + 8'(4 * g), old, "THRESHOLD (a value above 247 reads as 247)");
       end
+      shadow_threshold[g] = old;
       written = 16'($urandom);
       set_enable(g, written);
       reg_expect(8'h10 + 8'(4 * g), written, "CH_ENABLE");
+      shadow_enable[g] = written;
+
+      // Check the whole map with this group's values apart from the reset values
+      check_configuration(half_wait_old, window_old, $sformatf("after the writes to group %0d", g));
       set_enable(g, 16'hFFFF);
       reg_write(8'h11 + 8'(4 * g), 16'h0000);
       reg_write(8'h12 + 8'(4 * g), 16'hC080);
+      shadow_enable[g] = 16'hFFFF;
+      shadow_low_priority[g] = 16'h0000;
+      shadow_threshold[g] = 16'hC080;
     end
     reg_write(ADDR_HALF_WAIT, 16'h0020);
     reg_write(ADDR_TRIGGER_WINDOW, 16'h0010);
+    check_configuration(16'h0020, 16'h0010, "after restoring the reset values");
   endtask
 
   // Channel mixes around three busy high-priority anchor channels a group
@@ -1877,8 +1912,58 @@ module cesena_ulf_tb;
       end
     end
     drain();
+    full_fifo_release();
+    drain();
     all_channels(channels);
     final_counts(channels);
+  endtask
+
+  // Stop the two channels that are served, so that the next two full FIFOs are served while hits go on
+  task automatic release_pairs(int first_pair, int last_pair);
+    for (int pair = first_pair; pair <= last_pair; pair++) begin
+      @(negedge clk_word);
+      for (int g = 0; g < 4; g++) begin
+        rate[16 * g + 2 * pair] = 0;
+        rate[16 * g + 2 * pair + 1] = 0;
+      end
+      tick(24);
+    end
+  endtask
+
+  // Full FIFOs that pop while a hit arrives in every cycle, for every channel
+  task automatic full_fifo_release();
+    $display("bench: full FIFOs served with a hit in every cycle from cycle %0d", cycle);
+    for (int c = 0; c < 64; c++) begin
+      resolve_pending(c);
+      no_loss[c] = 1'b0;
+    end
+
+    // Channels 0 and 1 are served first, so the others fill
+    @(negedge clk_word);
+    for (int c = 0; c < 64; c++) begin
+      rate[c] = 256;
+    end
+    tick(40);
+    release_pairs(0, 7);
+
+    // Channels 0 and 1 low priority, so they fill behind channels 2 and 3
+    tick(20);
+    for (int g = 0; g < 4; g++) begin
+      reg_write(8'h11 + 8'(4 * g), 16'h0003);
+    end
+    tick(8);
+    @(negedge clk_word);
+    for (int g = 0; g < 4; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        rate[16 * g + k] = 256;
+      end
+    end
+    tick(40);
+    release_pairs(1, 1);
+    release_pairs(0, 0);
+    for (int g = 0; g < 4; g++) begin
+      reg_write(8'h11 + 8'(4 * g), 16'h0000);
+    end
   endtask
 
   // Receiver locked on a later marker
@@ -2029,24 +2114,78 @@ module cesena_ulf_tb;
     if (counted[32 + 9] != 0) begin
       fail($sformatf("disabled channel 9 of group 2 counted %0d losses", counted[32 + 9]));
     end
+    threshold_bits();
+    drain();
+    final_counts(channels);
   endtask
 
-  // Memory test entered in mid-traffic
-  task automatic memory_test(bit with_fault, logic [15:0] expected_map, bit abort);
+  // Lone hits on every channel, each finding its derandomizer empty
+  task automatic lone_hits(int count);
+    for (int n = 0; n < count; n++) begin
+      @(negedge clk_word);
+      for (int g = 0; g < 4; g++) begin
+        inject[16 * g + (5 * n + 3 * g) % 16] = 1'b1;
+      end
+      tick(23);
+    end
+  endtask
+
+  // Each threshold bit alone, low and high, with every channel low priority
+  task automatic threshold_bits();
+    logic [7:0] threshold;
+    $display("bench: each threshold bit alone from cycle %0d", cycle);
+    for (int c = 0; c < 64; c++) begin
+      resolve_pending(c);
+      no_loss[c] = 1'b1;
+    end
+    set_enable(2, 16'hFFFF);
+    reg_write(ADDR_HALF_WAIT, 16'd0);
+    half_wait_now = 7'd0;
+    reg_write(ADDR_TRIGGER_WINDOW, 16'd40);
+    for (int g = 0; g < 4; g++) begin
+      reg_write(8'h11 + 8'(4 * g), 16'hFFFF);
+    end
+    for (int b = 0; b < 8; b++) begin
+      threshold = 8'h1 << b;
+      for (int g = 0; g < 4; g++) begin
+        reg_write(8'h12 + 8'(4 * g), {threshold, threshold});
+      end
+      tick(8);
+
+      // Trigger window closed, so the low threshold is in force
+      lone_hits(12);
+
+      // Trigger window held open, so the high threshold is in force
+      @(negedge clk_word);
+      accept_pulse = 1'b1;
+      tick(8);
+      fork
+        lone_hits(12);
+        for (int n = 0; n < 15; n++) begin
+          tick(20);
+          @(negedge clk_word);
+          accept_pulse = 1'b1;
+        end
+      join
+      tick(80);
+    end
+    for (int g = 0; g < 4; g++) begin
+      reg_write(8'h11 + 8'(4 * g), 16'h0000);
+      reg_write(8'h12 + 8'(4 * g), 16'hC080);
+    end
+  endtask
+
+  // Memory test entered in mid-traffic, with the faults set up beforehand
+  task automatic memory_test(logic [15:0] expected_map, bit abort);
     logic [15:0] value;
     longint start;
-    sram_fault_hits = 0;
-    if (with_fault) begin
-      sram_fault_scope = "u_group2.";
-      sram_fault_address = 8'h35;
-      sram_fault_bit = 7;
-      sram_fault_value = 1'b1;
-      sram_fault_enable = 1'b1;
-    end
-    $display("bench: memory test %s at cycle %0d", with_fault ? "with a stuck bit in group 2" : "without a fault",
-             cycle);
+    longint sample_edge;
+    bit with_fault;
+    with_fault = expected_map != 16'h0000;
+    $display("bench: memory test with %0d injected faults at cycle %0d", sram_fault_count, cycle);
     @(negedge clk_word);
     mbist_en = 1'b1;
+    sample_edge = cycle + 1;
     if (!mbist_active) begin
       mbist_rise_cycle = cycle;
     end
@@ -2070,24 +2209,37 @@ module cesena_ulf_tb;
           break;
         end
       end
+      clear_faults();
       return;
     end
+
+    // Turn the faults on once functional reads have stopped and before the first test read
+    tick(8);
+    sram_fault_enable = sram_fault_count > 0;
+
+    // Watch mbist_done in every cycle for the edge that raises it
     while (!mbist_done && cycle < start + 12000) begin
-      tick(32);
+      tick(1);
     end
     if (!mbist_done) begin
       fail("mbist_done did not rise");
+    end else if (cycle - sample_edge != MBIST_DONE_CYCLES) begin
+      fail($sformatf("mbist_done rose %0d cycles after the edge that took mbist_en, expected %0d",
+                     cycle - sample_edge, MBIST_DONE_CYCLES));
     end
-    $display("bench: memory test done after %0d cycles, fail %0d", cycle - start, mbist_fail);
+    $display("bench: memory test done %0d cycles after the edge that took mbist_en, fail %0d", cycle - sample_edge,
+             mbist_fail);
     if (mbist_fail != with_fault) begin
       fail($sformatf("mbist_fail is %0d, expected %0d", mbist_fail, with_fault));
     end
-    if (with_fault && sram_fault_hits == 0) begin
-      fail("the injected SRAM fault was never read");
+    for (int f = 0; f < int'(sram_fault_count); f++) begin
+      if (sram_fault_hits[f] == 0) begin
+        fail($sformatf("the fault injected in %s was never read", sram_fault_scope[f]));
+      end
     end
     reg_expect(ADDR_MBIST_STATUS, {14'd0, with_fault, 1'b1}, "MBIST_STATUS after the test");
     reg_expect(ADDR_MBIST_FAIL_MAP, expected_map, "MBIST_FAIL_MAP after the test");
-    sram_fault_enable = 1'b0;
+    clear_faults();
     @(negedge clk_word);
     mbist_en = 1'b0;
     tick(8);
@@ -2106,6 +2258,25 @@ module cesena_ulf_tb;
     tick(1500);
   endtask
 
+  // One stuck bit in one SRAM of each partition and in some interleaver SRAMs, as a map the test must name
+  task automatic memory_test_fault_map(int round);
+    logic [15:0] expected_map;
+    clear_faults();
+    expected_map = '0;
+    for (int g = 0; g < 4; g++) begin
+      int combination;
+      combination = (g + round) % 4;
+      add_fault($sformatf("u_group%0d.u_derandomizer.g_sram[%0d].", g, combination % 2), $urandom % 256,
+                $urandom % 32, combination / 2);
+      expected_map[7 + g] = 1'b1;
+    end
+    for (int k = round; k < 7; k += 4) begin
+      add_fault($sformatf("u_interleaver.g_sram[%0d].", k), $urandom % 256, $urandom % 32, (k + round) % 2);
+      expected_map[k] = 1'b1;
+    end
+    memory_test(expected_map, 1'b0);
+  endtask
+
   task automatic test_mbist();
     int channels [$];
     traffic_on = 1'b1;
@@ -2113,13 +2284,20 @@ module cesena_ulf_tb;
     tick(1200);
 
     // A faulty test, then a clean one, whose start clears the fail map
-    memory_test(1'b1, 16'h1 << 9, 1'b0);
-    memory_test(1'b0, 16'h0000, 1'b0);
+    clear_faults();
+    add_fault("u_group2.", 8'h35, 7, 1'b1);
+    memory_test(16'h1 << 9, 1'b0);
+    memory_test(16'h0000, 1'b0);
     restore_after_memory_test();
 
     // A clean test in mid-traffic, then one stopped before it ends
-    memory_test(1'b0, 16'h0000, 1'b0);
-    memory_test(1'b0, 16'h0000, 1'b1);
+    memory_test(16'h0000, 1'b0);
+    memory_test(16'h0000, 1'b1);
+
+    // Each partition SRAM stuck at 0 and at 1 in turn, beside interleaver faults of both values
+    for (int round = 0; round < 4; round++) begin
+      memory_test_fault_map(round);
+    end
     restore_after_memory_test();
     drain();
     all_channels(channels);
@@ -2392,7 +2570,8 @@ module cesena_ulf_tb;
     budget = 60000;
     case (test_name)
       "workload": budget = 150 * MARKER_PERIOD;
-      "priority": budget = 40000;
+      "priority": budget = 60000;
+      "mbist": budget = 70000;
       "resets": budget = 60000;
       default: budget = 40000;
     endcase
@@ -2410,10 +2589,7 @@ module cesena_ulf_tb;
     check_vectors();
     power_up();
     if ($test$plusargs("inject_sram_fault")) begin
-      sram_fault_scope = "u_group1.";
-      sram_fault_address = 8'h11;
-      sram_fault_bit = 3;
-      sram_fault_value = 1'b1;
+      add_fault("u_group1.", 8'h11, 3, 1'b1);
       sram_fault_enable = 1'b1;
     end
     case (test_name)

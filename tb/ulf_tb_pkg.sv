@@ -3,12 +3,15 @@
 package ulf_tb_pkg;
 
   // SRAM fault hook, read by the SRAM model
+  localparam int FAULT_SLOTS = 16;
   bit          sram_fault_enable = 1'b0;
-  string       sram_fault_scope = "";
-  int unsigned sram_fault_address = 0;
-  int unsigned sram_fault_bit = 0;
-  bit          sram_fault_value = 1'b0;
-  int unsigned sram_fault_hits = 0;
+  int unsigned sram_fault_generation = 0;
+  int unsigned sram_fault_count = 0;
+  string       sram_fault_scope [FAULT_SLOTS];
+  int unsigned sram_fault_address [FAULT_SLOTS];
+  int unsigned sram_fault_bit [FAULT_SLOTS];
+  bit          sram_fault_value [FAULT_SLOTS];
+  int unsigned sram_fault_hits [FAULT_SLOTS];
 
   // SRAMs whose path holds this text are rings, not two blocks
   string       sram_block_check_skip = "u_group";
@@ -35,6 +38,27 @@ package ulf_tb_pkg;
     if (bench_errors <= bench_error_print_limit) begin
       $display("BENCH FAIL: %s", message);
     end
+  endfunction
+
+  // Stuck bits read from the SRAMs whose instance path holds the scope text
+  function automatic void clear_faults();
+    sram_fault_enable = 1'b0;
+    sram_fault_count = 0;
+    sram_fault_generation++;
+  endfunction
+
+  function automatic void add_fault(string scope, int unsigned address, int unsigned bit_index, bit value);
+    if (sram_fault_count >= FAULT_SLOTS) begin
+      fail($sformatf("more than %0d SRAM faults", FAULT_SLOTS));
+      return;
+    end
+    sram_fault_scope[sram_fault_count] = scope;
+    sram_fault_address[sram_fault_count] = address;
+    sram_fault_bit[sram_fault_count] = bit_index;
+    sram_fault_value[sram_fault_count] = value;
+    sram_fault_hits[sram_fault_count] = 0;
+    sram_fault_count++;
+    sram_fault_generation++;
   endfunction
 
   // Hit word of a channel's n-th hit, unique per channel

@@ -67,13 +67,24 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   assign b_mask    = B_BIST_EN ? B_BIST_BM : B_BM;
 
   // Fault hook
-  bit    fault_here;
-  string fault_scope_seen;
+  bit          fault_here [ulf_tb_pkg::FAULT_SLOTS];
+  int unsigned fault_generation_seen;
 
   initial begin
-    fault_here = 1'b0;
-    fault_scope_seen = "";
+    fault_generation_seen = 32'hFFFF_FFFF;
   end
+
+  // Match netlist paths too, whose escaped names print with a backslash and a space
+  function automatic string plain_path(string path);
+    string plain;
+    plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        plain = {plain, path.substr(i, i)};
+      end
+    end
+    return plain;
+  endfunction
 
   function automatic bit scope_matches(string path, string scope);
     int length;
@@ -93,13 +104,18 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     logic [31:0] result;
     result = value;
     if (ulf_tb_pkg::sram_fault_enable) begin
-      if (ulf_tb_pkg::sram_fault_scope != fault_scope_seen) begin
-        fault_scope_seen = ulf_tb_pkg::sram_fault_scope;
-        fault_here = scope_matches($sformatf("%m"), fault_scope_seen);
+      if (ulf_tb_pkg::sram_fault_generation != fault_generation_seen) begin
+        fault_generation_seen = ulf_tb_pkg::sram_fault_generation;
+        for (int f = 0; f < ulf_tb_pkg::FAULT_SLOTS; f++) begin
+          fault_here[f] = f < int'(ulf_tb_pkg::sram_fault_count)
+                          && scope_matches(plain_path($sformatf("%m")), ulf_tb_pkg::sram_fault_scope[f]);
+        end
       end
-      if (fault_here && int'(address) == ulf_tb_pkg::sram_fault_address) begin
-        result[ulf_tb_pkg::sram_fault_bit] = ulf_tb_pkg::sram_fault_value;
-        ulf_tb_pkg::sram_fault_hits++;
+      for (int f = 0; f < int'(ulf_tb_pkg::sram_fault_count); f++) begin
+        if (fault_here[f] && int'(address) == ulf_tb_pkg::sram_fault_address[f]) begin
+          result[ulf_tb_pkg::sram_fault_bit[f]] = ulf_tb_pkg::sram_fault_value[f];
+          ulf_tb_pkg::sram_fault_hits[f]++;
+        end
       end
     end
     return result;
