@@ -1,0 +1,104 @@
+Verification
+============
+
+The testbench ``cesena_ulf_tb`` drives the top level from its ports and checks it against the documents. A
+receiver in the bench descrambles every lane, locks on a marker, puts the rows of each frame back in order and
+compares every record with a scoreboard of the hits presented. The reference model in ``model/`` gives the
+scrambler, slot, permutation and trigger vectors in ``tests/cases/``, which the bench reads. The partition is
+tested where it stands, as ``dut.u_group0`` to ``dut.u_group3``.
+
+Runs
+----
+
+``make bench`` builds the bench in Verilator and runs it eight times. All eight runs together take about 11 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Every partition loaded beyond two hits a cycle for more than 130 marker periods. Prints
+       ``FIGURE readout_bits_per_cycle`` and ``FIGURE trigger_latency_cycles``, checks the trigger field in every
+       block of every kind and every decoded word, and saturates one loss counter.
+   * - ``credits``
+     - Full-rate bursts and gaps, so that the receive FIFOs run dry in nearly every frame position.
+   * - ``registers``
+     - Every register, read-back after each group's writes, clamped thresholds, clear-on-read counters with a
+       loss in the read cycle and two losses in one cycle.
+   * - ``resets``
+     - Each reset alone and both together at their minimum length, in each cycle of a register read and write,
+       from a random configuration, in mid-traffic, and an access right after each reset. Reset, silence and
+       one hit, with its exit bound.
+   * - ``ordering``
+     - Header first tags after a bunch reset, one channel alone at one hit a cycle with a wait of 100, and full
+       FIFOs served while their hits keep arriving.
+   * - ``lock``
+     - A receiver that locks on the third marker.
+   * - ``priority``
+     - Low-priority channels hitting every cycle against a sparse high-priority channel, a disabled noisy
+       channel, disabling a full FIFO, thresholds at their maximum and one bit at a time.
+   * - ``mbist``
+     - The memory test entered in mid-traffic, stuck bits of both values injected in every SRAM, the fail map,
+       the exact test length, a stopped test, and traffic again after a word reset.
+
+The SRAM model in ``tb/models`` asserts in every run that ports A and B never address one row of a partition
+SRAM, or one block of an interleaver SRAM, in a cycle, and that no access comes next to a change of
+``BIST_EN``.
+
+Results
+-------
+
+These figures come from ``signoff run signoff/cesena_ulf.toml --only bench,coverage,mutants`` on the RTL of
+commit ``81fbd13`` (bench and coverage) and on the bench that followed it (mutants).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - ``bench_readout_bits_per_cycle``
+     - 224 (528,320 data slots, all full data words)
+   * - ``bench_trigger_latency_cycles``
+     - 7 in every cycle
+   * - Line and branch coverage
+     - 99.4% and 99.2%
+   * - Mutants, all modules
+     - 30 of 30 caught
+   * - Mutants, control logic
+     - 17 of 20 caught
+
+Known survivors
+---------------
+
+Three mutants survive, and no port shows them. A digest of every output over every cycle of all eight runs at
+two seeds was the same with and without each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port can show it
+   * - ``second_op`` of the memory-test controller stuck at 0 when the test is stopped
+     - After a stop the controller leaves through states in which no SRAM is written or read, and the idle
+       state clears ``second_op`` anyway.
+   * - ``record_valid`` of the arbiter never reset
+     - Its input is held at 0 during reset, and a reset of the specified length contains clock edges, so it
+       loads 0 before the release.
+   * - A disabled channel still loads its FIFO entry
+     - A disabled channel's FIFO is emptied at every edge, so the loaded entry is never read. Only the clock
+       gate's activity changes.
+
+Weaknesses
+----------
+
+- Verilator simulates two states, so unknown values are checked only by the four-state reset simulation in
+  Icarus (``make check-reset``).
+- Losses under random load are checked by totals a channel against the loss counters, because the reference
+  model of the readout rules is not exact to the cycle.
+- A threshold bit that raises the threshold in force can only be seen through the derandomizer level, which no
+  port shows, so only bits that lower it are caught.
+- The loss-flag check allows 10 cycles of slack between a loss and its header.
+- ``test_mode`` and scan shifting are not run in the bench. The scan shift simulation of the netlists covers
+  them (``make check-scan``).
+- Memory faults are injected by SRAM instance path, so the bench depends on those names.
