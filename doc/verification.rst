@@ -50,7 +50,7 @@ Results
 -------
 
 These figures come from ``signoff run signoff/cesena_ulf.toml --only bench,coverage,mutants`` on the RTL of
-commit ``81fbd13`` (bench and coverage) and on the bench that followed it (mutants).
+commit ``81fbd13`` (bench and coverage) and on the bench of commit ``c111271`` (mutants).
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,7 @@ clock trees with the SRAM clock lead, and the sign-off runs of the layout are op
 | Cells, partition | about 15,000 | 13,489 at synthesis (FIFO depth 4) | `runs/ulf_group_01_placement.rst` | `8acf2f3` |
 | Cells, top's own logic | about 14,000 | 8,851 at synthesis | `runs/cesena_ulf_01_placement.rst` | `8acf2f3` |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | `signoff --only coverage` | `81fbd13` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (3 survivors no port shows, `doc/verification.rst`) | `signoff --only mutants` | see `doc/verification.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (3 survivors no port shows, `doc/verification.rst`) | `signoff --only mutants` | `c111271` |
 | Static IR drop | 3% a rail (1.0% partition, 2.0% top) | not measured yet | | |
 | Flat timing, both levels | slack not negative | not run on a routed layout yet | | |
 
