@@ -253,7 +253,9 @@ Both resets are asserted asynchronously and released through a synchronizer in e
      - The slow-control side of the register port
 
 While ``rst_word_n`` is low, hits are ignored and not counted, no register request is acknowledged, and the
-lanes show 0. After the release the first block is an alignment marker, and it appears within 8 cycles.
+lanes show 0. The word domain of both levels leaves reset at the second rising edge of ``clk_word``
+that samples ``rst_word_n`` high. The third such edge is the first that takes hits, and the trigger field of
+the hits that it samples is the first that can be nonzero. After the release the first block is an alignment marker, and it appears within 8 cycles.
 While ``rst_sc_n`` is low, ``reg_ack`` is low and requests are ignored. A request that is high when
 ``rst_sc_n`` ends is taken as a new request.
 

@@ -29,18 +29,20 @@ Runs
    * - ``resets``
      - Each reset alone and both together at their minimum length, in each cycle of a register read and write,
        from a random configuration, in mid-traffic, and an access right after each reset. Reset, silence and
-       one hit, with its exit bound.
+       one hit, with its exit bound. Hits in every cycle across a word reset, against the exact release.
    * - ``ordering``
-     - Header first tags after a bunch reset, one channel alone at one hit a cycle with a wait of 100, and full
-       FIFOs served while their hits keep arriving.
+     - Header first tags after a bunch reset, one channel alone at one hit a cycle with a wait of 100, lone hits
+       on every channel and FIFO entry, and full FIFOs, refilled after every channel was disabled, served while
+       their hits keep arriving.
    * - ``lock``
      - A receiver that locks on the third marker.
    * - ``priority``
      - Low-priority channels hitting every cycle against a sparse high-priority channel, a disabled noisy
        channel, disabling a full FIFO, thresholds at their maximum and one bit at a time.
    * - ``mbist``
-     - The memory test entered in mid-traffic, stuck bits of both values injected in every SRAM, the fail map,
-       the exact test length, a stopped test, and traffic again after a word reset.
+     - The memory test entered in mid-traffic, stuck bits of both values and read faults of one port injected
+       in every SRAM, the fail map, the exact test length, a stopped test, a full FIFO hit through the test
+       without counting, and traffic again after a word reset.
 
 The SRAM model in ``tb/models`` asserts in every run that ports A and B never address one row of a partition
 SRAM, or one block of an interleaver SRAM, in a cycle, and that no access comes next to a change of
@@ -67,12 +69,15 @@ commit ``81fbd13`` (bench and coverage) and on the bench of commit ``c111271`` (
      - 30 of 30 caught
    * - Mutants, control logic
      - 17 of 20 caught
+   * - Mutants of the partition, all and control
+     - 29 of 30 and 18 of 20 caught
 
 Known survivors
 ---------------
 
-Three mutants survive, and no port shows them. A digest of every output over every cycle of all eight runs at
-two seeds was the same with and without each of them.
+The top's draw leaves three survivors and the partition's draw three more, and no port shows them. For the
+top's three, a digest of every output over every cycle of all eight runs at two seeds was the same with and
+without each of them. The partition's three pass all eight runs from the all-ones start of the mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +93,16 @@ two seeds was the same with and without each of them.
    * - A disabled channel still loads its FIFO entry
      - A disabled channel's FIFO is emptied at every edge, so the loaded entry is never read. Only the clock
        gate's activity changes.
+   * - ``captured_valid`` of the derandomizer never reset
+     - Its input is cleared at once by the reset, and at least two clock edges fall inside a reset of the
+       specified length, so it holds 0 at the release. The one prefetch entry that it may load before that is
+       rewritten before any send can read it.
+   * - The clock gate of one loss counter held open
+     - In the cycles that the mutant adds, the counter adds 0 and reloads its own value. Only the clock
+       gate's activity changes.
+   * - The loss counter read register stuck at 1
+     - It only reloads ``cnt_value`` after the top has sampled it, and register transfers never overlap, so
+       ``reg_rdata`` is unchanged.
 
 Weaknesses
 ----------

@@ -68,6 +68,7 @@ module cesena_ulf_tb;
   localparam int LOSS_FLAG_SLACK = 10;
   localparam int HISTORY = 16;
   localparam int FIRST_BLOCK_CYCLES = 9;
+  localparam int RELEASE_EDGES = 2;
   localparam int RELEASE_UNCERTAIN = 4;
   localparam int FIFO_DEPTH = 4;
   localparam int MBIST_DONE_CYCLES = 5147;
@@ -98,6 +99,10 @@ module cesena_ulf_tb;
   // Bench state
   longint cycle;
   longint release_cycle;
+  bit     release_on_edge;
+  int     releases_exact;
+  int     releases_on_edge;
+  realtime last_edge_time;
   bit     in_word_reset;
   bit     in_sc_reset;
   bit     mbist_active;
@@ -595,8 +600,10 @@ module cesena_ulf_tb;
     bit uncertain;
     logic [15:0] valid;
     index = int'(cycle % HISTORY);
-    in_reset = !rst_word_n;
-    uncertain = cycle < release_cycle + RELEASE_UNCERTAIN;
+
+    // Take the first hits at the third edge that samples rst_word_n high, unless the release met an edge
+    in_reset = !rst_word_n || (!release_on_edge && cycle < release_cycle + RELEASE_EDGES);
+    uncertain = release_on_edge && cycle < release_cycle + RELEASE_UNCERTAIN;
     for (int g = 0; g < 4; g++) begin
       valid = driven_valid[index][16 * g +: 16];
       field_expected[index][g] = in_reset ? 8'h00 : trigger_field(valid, driven_enable[index][g]);
@@ -640,6 +647,7 @@ module cesena_ulf_tb;
     logic [1535:0] data;
     logic [15:0] enables [4];
 
+    last_edge_time = $realtime;
     capture_edge();
 
     // Lanes
@@ -731,13 +739,13 @@ module cesena_ulf_tb;
     if ($isunknown(reg_ack) || $isunknown(mbist_done) || $isunknown(mbist_fail)) begin
       fail("register acknowledge or memory test output unknown");
     end
-    if (!rst_sc_n && reg_ack) begin
+    if (ulf_tb_pkg::sram_checks_armed && !rst_sc_n && reg_ack) begin
       fail("reg_ack high during the slow-control reset");
     end
-    if (reg_ack && !ack_before && !req_before) begin
+    if (ulf_tb_pkg::sram_checks_armed && reg_ack && !ack_before && !req_before) begin
       fail("reg_ack rose without a request");
     end
-    if (reg_ack && ack_before && reg_rdata != rdata_before) begin
+    if (ulf_tb_pkg::sram_checks_armed && reg_ack && ack_before && reg_rdata != rdata_before) begin
       fail($sformatf("reg_rdata changed from %04h to %04h while reg_ack was high", rdata_before, reg_rdata));
     end
     ack_before <= reg_ack;
@@ -895,9 +903,20 @@ module cesena_ulf_tb;
   endtask
 
   task automatic word_reset_release();
+    realtime since_edge;
     rst_word_n = 1'b1;
+    ulf_tb_pkg::sram_checks_armed = 1'b1;
     in_word_reset = 1'b0;
     release_cycle = cycle;
+
+    // A release in the time step of a clock edge may be taken at that edge or the next
+    since_edge = $realtime - last_edge_time;
+    release_on_edge = since_edge < 0.001 || since_edge > word_period_ns - 0.001;
+    if (release_on_edge) begin
+      releases_on_edge++;
+    end else begin
+      releases_exact++;
+    end
     mbist_active = 1'b0;
     lanes_idle_expected = 1'b0;
   endtask
@@ -1785,6 +1804,22 @@ module cesena_ulf_tb;
     end
     reg_write(ADDR_HALF_WAIT, 16'h0020);
 
+    // Hits on every channel in every cycle across a word reset, so that the first edge that takes them shows
+    $display("bench: hits in every cycle across a word reset from cycle %0d", cycle);
+    for (int n = 0; n < 2; n++) begin
+      @(negedge clk_word);
+      for (int c = 0; c < 64; c++) begin
+        every[c] = 0;
+        rate[c] = 256;
+      end
+      tick(20 + n);
+      word_reset_pulse();
+      tick(30);
+      traffic_off();
+      after_word_reset();
+      tick(400);
+    end
+
     // A request raised during the word reset waits for its end
     $display("bench: request during the word reset at cycle %0d", cycle);
     fork
@@ -1879,6 +1914,7 @@ module cesena_ulf_tb;
     if (full_slots != 0 || half_slots == 0) begin
       fail($sformatf("one channel alone gave %0d data words and %0d half words", full_slots, half_slots));
     end
+    lone_hit_sweep(40);
 
     // Light traffic with lone records, pairs of different ages and bunch resets
     $display("bench: tags after bunch resets from cycle %0d", cycle);
@@ -1918,6 +1954,54 @@ module cesena_ulf_tb;
     final_counts(channels);
   endtask
 
+  // A lone hit of every group's channel k, written HALF_WAIT bunches after its arrival
+  function automatic int lone_hit_written(int k, longint pin, int half_wait);
+    int written;
+    written = 0;
+    for (int g = 0; g < 4; g++) begin
+      int c;
+      c = 16 * g + k;
+      if (last_pin[c] != pin || last_write[c] < 0) begin
+        fail($sformatf("lone hit on channel %0d from cycle %0d was not sent, or its write time is unknown", c, pin));
+      end else if (last_write[c] - pin < half_wait || last_write[c] - pin > half_wait + 24) begin
+        fail($sformatf("lone hit on channel %0d written %0d cycles after arrival with HALF_WAIT %0d", c,
+                       last_write[c] - pin, half_wait));
+      end else begin
+        written++;
+      end
+    end
+    return written;
+  endfunction
+
+  // Lone hits on every channel, one for each FIFO entry, so that every entry's arrival bunch sets a wait
+  task automatic lone_hit_sweep(int half_wait);
+    longint pin [16];
+    int written;
+    $display("bench: lone hits on every channel and FIFO entry with HALF_WAIT %0d from cycle %0d", half_wait, cycle);
+    reg_write(ADDR_HALF_WAIT, 16'(half_wait));
+    half_wait_now = 7'(half_wait);
+    tick(8);
+    written = 0;
+    for (int round = 0; round < FIFO_DEPTH; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (round > 0) begin
+          written += lone_hit_written(k, pin[k], half_wait);
+        end
+        @(negedge clk_word);
+        for (int g = 0; g < 4; g++) begin
+          inject[16 * g + k] = 1'b1;
+        end
+        pin[k] = cycle + 1;
+        tick(half_wait + 30);
+      end
+    end
+    tick(2 * FRAME_ROWS + 40);
+    for (int k = 0; k < 16; k++) begin
+      written += lone_hit_written(k, pin[k], half_wait);
+    end
+    $display("bench: %0d lone hits written in time", written);
+  endtask
+
   // Stop the two channels that are served, so that the next two full FIFOs are served while hits go on
   task automatic release_pairs(int first_pair, int last_pair);
     for (int pair = first_pair; pair <= last_pair; pair++) begin
@@ -1936,6 +2020,12 @@ module cesena_ulf_tb;
     for (int c = 0; c < 64; c++) begin
       resolve_pending(c);
       no_loss[c] = 1'b0;
+    end
+
+    // Disable and enable every channel, so that the FIFOs fill from the pointers that a disable leaves
+    for (int g = 0; g < 4; g++) begin
+      set_enable(g, 16'h0000);
+      set_enable(g, 16'hFFFF);
     end
 
     // Channels 0 and 1 are served first, so the others fill
@@ -2258,7 +2348,8 @@ module cesena_ulf_tb;
     tick(1500);
   endtask
 
-  // One stuck bit in one SRAM of each partition and in some interleaver SRAMs, as a map the test must name
+  // One stuck bit in one SRAM of each partition and in some interleaver SRAMs, as a map the test must name.
+  // Some faults show on the reads of one port only, so that each port's test reads must find them.
   task automatic memory_test_fault_map(int round);
     logic [15:0] expected_map;
     clear_faults();
@@ -2267,14 +2358,64 @@ module cesena_ulf_tb;
       int combination;
       combination = (g + round) % 4;
       add_fault($sformatf("u_group%0d.u_derandomizer.g_sram[%0d].", g, combination % 2), $urandom % 256,
-                $urandom % 32, combination / 2);
+                $urandom % 32, combination / 2, (g + 2 * round) % 3);
       expected_map[7 + g] = 1'b1;
     end
     for (int k = round; k < 7; k += 4) begin
-      add_fault($sformatf("u_interleaver.g_sram[%0d].", k), $urandom % 256, $urandom % 32, (k + round) % 2);
+      add_fault($sformatf("u_interleaver.g_sram[%0d].", k), $urandom % 256, $urandom % 32, (k + round) % 2,
+                (k + round) % 3);
       expected_map[k] = 1'b1;
     end
     memory_test(expected_map, 1'b0);
+  endtask
+
+  // A channel with a full FIFO hits in every cycle of a memory test, which takes, drops and counts nothing
+  task automatic memory_test_full_fifo();
+    logic [15:0] value;
+    int victim;
+    victim = 7;
+    $display("bench: memory test with a full FIFO on channel %0d of each group from cycle %0d", victim, cycle);
+    traffic_off();
+    tick(300);
+
+    // Clear the counters, then fill the FIFOs behind two channels served in every cycle
+    for (int g = 0; g < 4; g++) begin
+      reg_read(8'h80 + 8'(16 * g + victim), value);
+    end
+    @(negedge clk_word);
+    for (int g = 0; g < 4; g++) begin
+      rate[16 * g] = 256;
+      rate[16 * g + 1] = 256;
+    end
+    tick(20);
+    for (int n = 0; n < FIFO_DEPTH; n++) begin
+      @(negedge clk_word);
+      for (int g = 0; g < 4; g++) begin
+        inject[16 * g + victim] = 1'b1;
+      end
+    end
+    tick(20);
+
+    // Hit the full channels from the fourth cycle of the test until it is done
+    fork
+      memory_test(16'h0000, 1'b0);
+      begin
+        wait (mbist_active);
+        tick(4);
+        @(negedge clk_word);
+        for (int g = 0; g < 4; g++) begin
+          rate[16 * g + victim] = 256;
+        end
+        wait (mbist_done);
+        traffic_off();
+      end
+    join
+    for (int g = 0; g < 4; g++) begin
+      reg_read(8'h80 + 8'(16 * g + victim), value);
+      if (value != 16'h0000) begin
+        fail($sformatf("channel %0d of group %0d counted %0d losses during the memory test", victim, g, value));
+      end
+    end
   endtask
 
   task automatic test_mbist();
@@ -2298,6 +2439,10 @@ module cesena_ulf_tb;
     for (int round = 0; round < 4; round++) begin
       memory_test_fault_map(round);
     end
+    restore_after_memory_test();
+
+    // A full FIFO whose channel hits in every cycle of the test
+    memory_test_full_fifo();
     restore_after_memory_test();
     drain();
     all_channels(channels);
@@ -2490,6 +2635,10 @@ module cesena_ulf_tb;
     mbist_en = 1'b0;
     cycle = 0;
     release_cycle = 0;
+    release_on_edge = 1'b0;
+    releases_exact = 0;
+    releases_on_edge = 0;
+    last_edge_time = 0.0;
     epoch = 0;
     in_word_reset = 1'b1;
     in_sc_reset = 1'b1;
@@ -2621,6 +2770,8 @@ module cesena_ulf_tb;
       $display("FIGURE trigger_latency_cycles %0d", best_lag);
     end
     check_loss_flags();
+    $display("bench: %0d word reset releases checked to the edge, %0d met a clock edge", releases_exact,
+             releases_on_edge);
     $display("bench: %0d cycles, %0d register transfers, trigger field checked in %0d blocks", cycle,
              register_transfers, latency_checked);
     if (bench_errors != 0) begin

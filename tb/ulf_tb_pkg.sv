@@ -11,10 +11,15 @@ package ulf_tb_pkg;
   int unsigned sram_fault_address [FAULT_SLOTS];
   int unsigned sram_fault_bit [FAULT_SLOTS];
   bit          sram_fault_value [FAULT_SLOTS];
+  int unsigned sram_fault_port [FAULT_SLOTS];
   int unsigned sram_fault_hits [FAULT_SLOTS];
 
   // SRAMs whose path holds this text are rings, not two blocks
   string       sram_block_check_skip = "u_group";
+
+  // Judge SRAM accesses and reset outputs only once the power-up resets have acted, since a netlist starts from
+  // random state and a reset that is low from time zero acts only at the first clock edge
+  bit          sram_checks_armed = 1'b0;
 
   // Failure count
   int unsigned bench_errors = 0;
@@ -40,14 +45,20 @@ package ulf_tb_pkg;
     end
   endfunction
 
-  // Stuck bits read from the SRAMs whose instance path holds the scope text
+  // Ports whose reads see a fault
+  localparam int unsigned FAULT_PORT_BOTH = 0;
+  localparam int unsigned FAULT_PORT_A = 1;
+  localparam int unsigned FAULT_PORT_B = 2;
+
+  // Stuck bits read from the SRAMs whose instance path holds the scope text, on both ports or on one
   function automatic void clear_faults();
     sram_fault_enable = 1'b0;
     sram_fault_count = 0;
     sram_fault_generation++;
   endfunction
 
-  function automatic void add_fault(string scope, int unsigned address, int unsigned bit_index, bit value);
+  function automatic void add_fault(string scope, int unsigned address, int unsigned bit_index, bit value,
+                                    int unsigned port = FAULT_PORT_BOTH);
     if (sram_fault_count >= FAULT_SLOTS) begin
       fail($sformatf("more than %0d SRAM faults", FAULT_SLOTS));
       return;
@@ -56,6 +67,7 @@ package ulf_tb_pkg;
     sram_fault_address[sram_fault_count] = address;
     sram_fault_bit[sram_fault_count] = bit_index;
     sram_fault_value[sram_fault_count] = value;
+    sram_fault_port[sram_fault_count] = port;
     sram_fault_hits[sram_fault_count] = 0;
     sram_fault_count++;
     sram_fault_generation++;

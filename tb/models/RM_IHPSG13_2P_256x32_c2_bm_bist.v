@@ -86,21 +86,41 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     return plain;
   endfunction
 
-  function automatic bit scope_matches(string path, string scope);
+  function automatic int find_text(string path, string text, int from);
     int length;
-    length = scope.len();
+    length = text.len();
     if (length == 0) begin
-      return 1'b0;
+      return -1;
     end
-    for (int i = 0; i + length <= path.len(); i++) begin
-      if (path.substr(i, i + length - 1) == scope) begin
-        return 1'b1;
+    for (int i = from; i + length <= path.len(); i++) begin
+      if (path.substr(i, i + length - 1) == text) begin
+        return i;
       end
     end
-    return 1'b0;
+    return -1;
   endfunction
 
-  function automatic logic [31:0] faulty(logic [7:0] address, logic [31:0] value);
+  // Match the first level of a scope and then the rest, which a flattened netlist may prefix with u_
+  function automatic bit scope_matches(string path, string scope);
+    int dot;
+    int head;
+    string rest;
+    if (find_text(path, scope, 0) >= 0) begin
+      return 1'b1;
+    end
+    dot = find_text(scope, ".", 0);
+    if (dot < 0 || dot + 1 >= scope.len()) begin
+      return 1'b0;
+    end
+    head = find_text(path, scope.substr(0, dot), 0);
+    if (head < 0) begin
+      return 1'b0;
+    end
+    rest = scope.substr(dot + 1, scope.len() - 1);
+    return find_text(path, {"u_", rest}, head + dot + 1) == head + dot + 1;
+  endfunction
+
+  function automatic logic [31:0] faulty(int unsigned port, logic [7:0] address, logic [31:0] value);
     logic [31:0] result;
     result = value;
     if (ulf_tb_pkg::sram_fault_enable) begin
@@ -112,7 +132,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         end
       end
       for (int f = 0; f < int'(ulf_tb_pkg::sram_fault_count); f++) begin
-        if (fault_here[f] && int'(address) == ulf_tb_pkg::sram_fault_address[f]) begin
+        if (fault_here[f] && int'(address) == ulf_tb_pkg::sram_fault_address[f]
+            && (ulf_tb_pkg::sram_fault_port[f] == ulf_tb_pkg::FAULT_PORT_BOTH || ulf_tb_pkg::sram_fault_port[f] == port)) begin
           result[ulf_tb_pkg::sram_fault_bit[f]] = ulf_tb_pkg::sram_fault_value[f];
           ulf_tb_pkg::sram_fault_hits[f]++;
         end
@@ -141,14 +162,14 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   end
 
   always @(posedge A_CLK) begin
-    if (a_enable && b_enable && (a_read || a_write) && (b_read || b_write) && a_address == b_address) begin
+    if (ulf_tb_pkg::sram_checks_armed && a_enable && b_enable && (a_read || a_write) && (b_read || b_write) && a_address == b_address) begin
       $error("%m: ports A and B address row %0d in one cycle", a_address);
     end
-    if (block_check && !A_BIST_EN && !B_BIST_EN && a_enable && b_enable && (a_read || a_write) && (b_read || b_write)
+    if (ulf_tb_pkg::sram_checks_armed && block_check && !A_BIST_EN && !B_BIST_EN && a_enable && b_enable && (a_read || a_write) && (b_read || b_write)
         && a_address[7] == b_address[7]) begin
       $error("%m: ports A and B address block %0d in one cycle", a_address[7]);
     end
-    if (A_BIST_EN !== a_bist_before && ((a_read || a_write) || a_active_before)) begin
+    if (ulf_tb_pkg::sram_checks_armed && A_BIST_EN !== a_bist_before && ((a_read || a_write) || a_active_before)) begin
       $error("%m: port A access next to a change of A_BIST_EN");
     end
     a_bist_before <= A_BIST_EN;
@@ -156,7 +177,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   end
 
   always @(posedge B_CLK) begin
-    if (B_BIST_EN !== b_bist_before && ((b_read || b_write) || b_active_before)) begin
+    if (ulf_tb_pkg::sram_checks_armed && B_BIST_EN !== b_bist_before && ((b_read || b_write) || b_active_before)) begin
       $error("%m: port B access next to a change of B_BIST_EN");
     end
     b_bist_before <= B_BIST_EN;
@@ -169,9 +190,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       memory[a_address] <= (memory[a_address] & ~a_mask) | (a_data & a_mask);
     end
     if (a_read && a_write) begin
-      A_DOUT <= faulty(a_address, (memory[a_address] & ~a_mask) | (a_data & a_mask));
+      A_DOUT <= faulty(ulf_tb_pkg::FAULT_PORT_A, a_address, (memory[a_address] & ~a_mask) | (a_data & a_mask));
     end else if (a_read) begin
-      A_DOUT <= faulty(a_address, memory[a_address]);
+      A_DOUT <= faulty(ulf_tb_pkg::FAULT_PORT_A, a_address, memory[a_address]);
     end
   end
 
@@ -181,9 +202,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       memory[b_address] <= (memory[b_address] & ~b_mask) | (b_data & b_mask);
     end
     if (b_read && b_write) begin
-      B_DOUT <= faulty(b_address, (memory[b_address] & ~b_mask) | (b_data & b_mask));
+      B_DOUT <= faulty(ulf_tb_pkg::FAULT_PORT_B, b_address, (memory[b_address] & ~b_mask) | (b_data & b_mask));
     end else if (b_read) begin
-      B_DOUT <= faulty(b_address, memory[b_address]);
+      B_DOUT <= faulty(ulf_tb_pkg::FAULT_PORT_B, b_address, memory[b_address]);
     end
   end
 
