@@ -951,12 +951,24 @@ module cesena_ulf_tb;
   endtask
 
   task automatic power_up();
+    // Drop both resets after time zero, so that every flip-flop of a netlist sees their falling edge
+    #1;
     rst_word_n = 1'b0;
     rst_sc_n = 1'b0;
     in_word_reset = 1'b1;
     in_sc_reset = 1'b1;
     end_epoch();
     repeat (6) @(posedge clk_sc);
+
+    // Release the word reset for three edges and assert it again, so that each level's synchronized reset
+    // falls once even where a netlist started with it low
+    #(word_period_ns * 0.4);
+    rst_word_n = 1'b1;
+    repeat (3) @(posedge clk_word);
+    #(word_period_ns * 0.4);
+    rst_word_n = 1'b0;
+    repeat (4) @(posedge clk_word);
+
     #(word_period_ns * 0.4);
     rst_sc_n = 1'b1;
     in_sc_reset = 1'b0;
@@ -2619,8 +2631,8 @@ module cesena_ulf_tb;
     longint budget;
     int best_lag;
     int zero_lags;
-    rst_word_n = 1'b0;
-    rst_sc_n = 1'b0;
+    rst_word_n = 1'b1;
+    rst_sc_n = 1'b1;
     ch_valid = '0;
     ch_data = '0;
     trg_accept = 1'b0;
