@@ -42,10 +42,10 @@ inputs_floorplan = $(FLOW_WORK)/$(1)/floorplan/outline.mk $(FLOW_WORK)/$(1)/floo
   flow/$(1)/pdn.tcl flow/$(1)/config.mk:Floorplan \
   $(wildcard flow/$(1)/supply_pins.tcl) \
   $(if $(filter cesena_ulf,$(1)),$(wildcard $(FLOW_WORK)/ulf_group/views/*))
-inputs_gp = flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl flow/$(1)/config.mk:Placement
+inputs_gp = flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl $(wildcard flow/$(1)/place_*.tcl) flow/$(1)/config.mk:Placement
 inputs_place = flow/$(1)/config.mk:Placement
-inputs_cts = flow/common/post_cts.tcl flow/$(1)/config.mk:Clock\ tree
-inputs_route = flow/$(1)/config.mk:Routing
+inputs_cts = flow/common/post_cts.tcl $(wildcard flow/$(1)/*_cts.tcl) flow/$(1)/config.mk:Clock\ tree
+inputs_route = flow/$(1)/config.mk:Routing $(wildcard flow/$(1)/partition_diodes.tcl)
 inputs_final = flow/$(1)/config.mk:Final
 inputs_views = flow/$(1)/config.mk:Views
 
@@ -90,15 +90,23 @@ endef
 
 # Write each timing view in a session of its own, since a session with several corners gives every view the slow clock-to-output
 # Name each view's library after its corner, since OpenROAD keeps only the first of two libraries of one name
-define steps_views
+# Write the views from a copy of the final constraints without input drivers, since the model would count the clock
+# port's driver into every arc and the top adds its own
+define views_of
 	mkdir -p $(FLOW_WORK)/$(1)/views
+	cp $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.odb $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.odb
+	grep -v '^set_driving_cell' $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc \
+	  > $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.sdc
+	if [ -f $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.spef ]; then \
+	  cp $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.spef $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.spef; fi
 	for corner in slow typ fast; do \
-	  $(call orfs,$(1),views) do-generate_abstract CORNERS=$$$$corner || exit 1; \
-	  sed 's/^library ($(1))/library ($(1)_'$$$$corner')/' $(call results,$(1))/$(1)_$$$$corner.lib \
+	  $(call orfs,$(1),views) FLOW_VARIANT=$(2) do-generate_abstract CORNERS=$$$$corner || exit 1; \
+	  sed 's/^library ($(1))/library ($(1)_'$$$$corner')/' $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(1)_$$$$corner.lib \
 	    > $(FLOW_WORK)/$(1)/views/$(1)_$$$$corner.lib || exit 1; \
 	done
-	cp $(call results,$(1))/$(1).lef $(FLOW_WORK)/$(1)/views/$(1).lef
+	cp $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(1).lef $(FLOW_WORK)/$(1)/views/$(1).lef
 endef
+steps_views = $(call views_of,$(1),base)
 
 # Stage before each stage
 before_floorplan = synth
@@ -107,7 +115,7 @@ before_place = gp
 before_cts = place
 before_route = cts
 before_final = route
-before_views = place
+before_views = final
 
 # Rules of one stage of one level, which reruns when the hash of its inputs or the stage before it changes
 define stage_rules
@@ -173,6 +181,38 @@ check-floorplan-fails:
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-fails: the check passed a bad floorplan"; exit 1; fi
 	@grep -q "SRAM 1 is R90 with pins facing east" $(FLOW_WORK)/cases/outward_sram.log
 	@echo "check-floorplan-fails: the check failed as it should"
+
+# Timing ECO of the routed partition from its extracted parasitics, into the flow variant eco
+ECO_RESULTS := $(FLOW_WORK)/ulf_group/results/ihp-sg13g2/ulf_group/eco
+.PHONY: ulf_group-eco
+ulf_group-eco: $(call stamps,ulf_group)/final.done
+	$(call orfs,ulf_group,route) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ulf_group/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ULF_ODB=$(call results,ulf_group)/6_final.odb ULF_SPEF=$(call results,ulf_group)/6_final.spef \
+	  ULF_ECO_DIR=$(ECO_RESULTS)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call orfs,ulf_group,final) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory ulf_group-eco-views
+
+# Timing views of the ECO's database, in place of those of the flow's
+define eco_views_rule
+.PHONY: $(1)-eco-views
+$(1)-eco-views:
+	$(call views_of,$(1),eco)
+endef
+$(eval $(call eco_views_rule,ulf_group))
+
+# Timing ECO of the routed top from sign-off's parasitics, into the flow variant eco
+TOP_ECO_RESULTS := $(FLOW_WORK)/cesena_ulf/results/ihp-sg13g2/cesena_ulf/eco
+.PHONY: cesena_ulf-eco
+cesena_ulf-eco:
+	mkdir -p $(TOP_ECO_RESULTS)/parasitics
+	cp build/signoff/cesena_ulf/parasitics/slow_1p08V_125C.spef build/signoff/cesena_ulf/parasitics/fast_1p32V_m40C.spef \
+	  $(TOP_ECO_RESULTS)/parasitics/
+	$(call orfs,cesena_ulf,route) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cesena_ulf/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ULF_ODB=$(call results,cesena_ulf)/6_final.odb ULF_SPEF_DIR=$(TOP_ECO_RESULTS)/parasitics \
+	  ULF_ECO_DIR=$(TOP_ECO_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(call orfs,cesena_ulf,final) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # The partition through global placement, failing on unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies

@@ -51,7 +51,10 @@ TOP_WEST_ORDER = [
     "reg_rdata", "reg_ack", "reg_req", "reg_we", "rst_sc_n", "clk_sc", "clk_word", "rst_word_n",
     "trg_accept", "trg_bunch_reset", "reg_addr", "reg_wdata",
 ]
-TOP_EAST_ORDER = ["scan_out", "scan_in", "scan_en", "test_mode", "mbist_fail", "mbist_done", "mbist_en"]
+# East pins, south to north: the partitions' chains packed at the band's south edge, level with the partitions' own
+# scan pins, then each top chain's pair beside the strip of flops that it is stitched through (chain 0 northmost)
+TOP_EAST_PARTITION_CHAINS = [f"{port}[{4 * g + 4 + c}]" for g in range(4) for c in range(4) for port in ("scan_in", "scan_out")]
+TOP_EAST_CONTROLS = ["scan_en", "test_mode", "mbist_fail", "mbist_done", "mbist_en"]
 TOP_WIDTHS = {
     "reg_rdata": 16, "reg_wdata": 16, "reg_addr": 8, "scan_in": 20, "scan_out": 20,
 }
@@ -311,8 +314,16 @@ def top_pins(plan_data):
     # Clock, reset, trigger and register port west; test and memory test east, both over the band
     names = [bit for name in TOP_WEST_ORDER for bit in bus_bits(name, TOP_WIDTHS)]
     pins += spread(names, band[1] + 20.0, band[3] - 20.0, ["Metal3", "Metal5"], 0.0, False, 0.42)
-    names = [bit for name in TOP_EAST_ORDER for bit in bus_bits(name, TOP_WIDTHS)]
-    pins += spread(names, band[1] + 20.0, band[3] - 20.0, ["Metal3", "Metal5"], width, False, 0.42)
+    pitch = 8 * 0.42
+    for i, name in enumerate(TOP_EAST_PARTITION_CHAINS):
+        pins.append((name, ("Metal3", "Metal5")[i % 2], width, snap(band[1] + 5.0 + i * pitch, 0.42)))
+    chain_floor = band[1] + 5.0 + len(TOP_EAST_PARTITION_CHAINS) * pitch
+    strip = (band[3] - band[1]) / 4
+    for c in range(4):
+        centre = max(band[3] - (c + 0.5) * strip, chain_floor + pitch)
+        pins.append((f"scan_in[{c}]", "Metal3", width, snap(centre + pitch / 2, 0.42)))
+        pins.append((f"scan_out[{c}]", "Metal5", width, snap(centre - pitch / 2, 0.42)))
+    pins += spread(TOP_EAST_CONTROLS, band[3] - 60.0, band[3] - 20.0, ["Metal3", "Metal5"], width, False, 0.42)
     return pins
 
 

@@ -35,3 +35,30 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - not routed
      - not routed
      - 305,531
+   * - :doc:`cesena_ulf_02_clock_tree`
+     - ``cesena_ulf``
+     - global route (flow constraints)
+     - +0.070
+     - 0.000
+     - +0.100 (margin 0.1)
+     - 0
+     - not routed
+     - 400,576
+   * - :doc:`cesena_ulf_03_route_signoff`
+     - ``cesena_ulf``
+     - final, sign-off
+     - -0.974
+     - -2.891
+     - -0.014 (shift, fast)
+     - 0
+     - 0
+     - 400,625
+   * - :doc:`cesena_ulf_04_timing_eco`
+     - ``cesena_ulf``
+     - ECO, partial sign-off
+     - met
+     - 0.000
+     - met
+     - 0
+     - 0 (drc not run)
+     - not measured

@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 MODES = ["func", "shift", "mbist"]
 CORNERS = ["slow", "fast"]
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
 SCRIPTS = {"timing": "flat_timing.tcl", "clock": "clock_report.tcl"}
@@ -68,8 +69,8 @@ def session(check, mode, corner, inputs, build):
     log = build / f"{check}_{mode}_{corner}.log"
     env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TREE=inputs["tree"],
                FLAT_TOP_NETLIST=str(inputs["top_netlist"]), FLAT_GROUP_NETLIST=str(inputs["group_netlist"]),
-               FLAT_TOP_SPEF=str(inputs["top_spef"]).format(corner=corner),
-               FLAT_GROUP_SPEF=str(inputs["group_spef"]).format(corner=corner))
+               FLAT_TOP_SPEF=str(inputs["top_spef"]).format(corner=SIGNOFF_CORNERS[corner] if inputs["signoff_names"] else corner),
+               FLAT_GROUP_SPEF=str(inputs["group_spef"]).format(corner=SIGNOFF_CORNERS[corner] if inputs["signoff_names"] else corner))
     if inputs["limits"].get(mode):
         env["FLAT_CLOCK_SLEW_LIMIT"] = inputs["limits"][mode]
     say(f"{check} {mode} {corner}: starting, log in {log}")
@@ -112,11 +113,12 @@ def main():
     # Inputs: given, else from sign-off runs of both levels, else estimated from the placed databases
     signoff = {level: ROOT / f"build/signoff/{level}" for level in ("cesena_ulf", "ulf_group")}
     inputs = {"top_netlist": args.top_netlist, "group_netlist": args.group_netlist,
-              "top_spef": args.top_spef, "group_spef": args.group_spef, "tree": args.tree}
+              "top_spef": args.top_spef, "group_spef": args.group_spef, "tree": args.tree,
+              "signoff_names": False}
     source = "given files"
     if not all(inputs[k] for k in ("top_netlist", "group_netlist", "top_spef", "group_spef")):
         ready = all((signoff[level] / "layout/final.v").is_file() and
-                    all((signoff[level] / f"parasitics/{corner}.spef").is_file() for corner in CORNERS)
+                    all((signoff[level] / f"parasitics/{SIGNOFF_CORNERS[corner]}.spef").is_file() for corner in CORNERS)
                     for level in signoff)
         if ready:
             source = "sign-off layouts and extracted parasitics"
@@ -125,6 +127,7 @@ def main():
                           top_spef=str(signoff["cesena_ulf"] / "parasitics/{corner}.spef"),
                           group_spef=str(signoff["ulf_group"] / "parasitics/{corner}.spef"))
             inputs["tree"] = inputs["tree"] or "1"
+            inputs["signoff_names"] = True
         else:
             stages = [estimate(level, build) for level in ("ulf_group", "cesena_ulf")]
             source = (f"placed databases ({stages[0]} and {stages[1]}) with parasitics estimated from placement, "
@@ -135,7 +138,7 @@ def main():
     inputs["tree"] = inputs["tree"] or "1"
     say(f"inputs: {source}, clock tree built {inputs['tree']}")
     if args.selftest_bad and args.check == "timing":
-        broken_spef(Path(str(inputs["group_spef"]).format(corner="slow")), build / "ulf_group_broken.spef")
+        broken_spef(Path(str(inputs["group_spef"]).format(corner=SIGNOFF_CORNERS["slow"] if inputs["signoff_names"] else "slow")), build / "ulf_group_broken.spef")
         inputs["group_spef"] = build / "ulf_group_broken.spef"
 
     # Clock slew limit of each mode, where its constraints set one on clock paths

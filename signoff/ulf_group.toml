@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/flow/ulf_group/results/ihp-sg13g2/ulf_group/base/1_2_yosys.v"
-odb = "build/flow/ulf_group/results/ihp-sg13g2/ulf_group/base/6_final.odb"
-gds = "build/flow/ulf_group/results/ihp-sg13g2/ulf_group/base/6_final.gds"
+odb = "build/flow/ulf_group/results/ihp-sg13g2/ulf_group/eco/6_final.odb"
+gds = "build/flow/ulf_group/results/ihp-sg13g2/ulf_group/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -44,7 +44,7 @@ export ADDITIONAL_FAST_LIBS += $(ULF_GROUP_VIEWS)/ulf_group_fast.lib
 endif
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ULF_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ULF_ROOT)/flow/cesena_ulf/place_scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl
 export POST_RESIZE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl
@@ -54,7 +54,20 @@ export PLACE_DENSITY = 0.60
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(ULF_ROOT)/flow/cesena_ulf/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ULF_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(ULF_ROOT)/flow/cesena_ulf/post_cts.tcl
+export ULF_GROUP_LIB_SLOW = $(ULF_GROUP_VIEWS)/ulf_group_slow.lib
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(ULF_ROOT)/flow/cesena_ulf/partition_diodes.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Final
+# Merge the routed partition's layout into the top's GDS once it exists
+ULF_GROUP_GDS ?= $(WORK_HOME)/../ulf_group/results/ihp-sg13g2/ulf_group/base/6_final.gds
+ifneq ($(wildcard $(ULF_GROUP_GDS)),)
+export ADDITIONAL_GDS += $(ULF_GROUP_GDS)
+endif

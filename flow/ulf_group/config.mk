@@ -34,7 +34,7 @@ export TAPCELL_TCL = $(ULF_ROOT)/flow/common/tapcell.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ULF_ROOT)/flow/common/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(ULF_ROOT)/flow/ulf_group/place_ties.tcl
 export POST_RESIZE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl
 export ULF_SCAN_EDGE = north
@@ -44,9 +44,14 @@ export PLACE_DENSITY = 0.60
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ULF_ROOT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+export PRE_CTS_TCL = $(ULF_ROOT)/flow/ulf_group/pre_cts.tcl
+export POST_CTS_TCL = $(ULF_ROOT)/flow/ulf_group/post_cts.tcl
+# Repair hold to 0.05 ns, since the SRAM clock lead covers the SRAM pins and 0.1 ns doubled the hold buffers on scan paths
+export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
+# Routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
 # Views
-export ABSTRACT_SOURCE ?= 3_place
+export ABSTRACT_SOURCE ?= 6_views
