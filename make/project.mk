@@ -38,7 +38,7 @@ check-clocks:
 	$(PYTHON) scripts/flat_sessions.py clock
 
 check-tm2:
-	$(PYTHON) scripts/tm2_spacing.py --top cesena_ulf $(call results,cesena_ulf)/6_final.gds
+	$(PYTHON) scripts/tm2_spacing.py --top cesena_ulf $(FLOW_WORK)/cesena_ulf/results/ihp-sg13g2/cesena_ulf/eco/6_final.gds
 
 check-utilization:
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/utilization.py
@@ -57,18 +57,19 @@ checks-selftest:
 # Both levels from a clean checkout to GDS, the sign-off tool on each, then the own checks
 signoff: signoff-group signoff-top checks
 
-signoff-group: ulf_group-final ulf_group-views
+signoff-group: ulf_group-eco ulf_group-eco-views
 	$(SIGNOFF) run signoff/ulf_group.toml -j $(SIGNOFF_CORES) --out build/signoff/ulf_group
 
-signoff-top: signoff-group cesena_ulf-final
-	$(SIGNOFF) run signoff/cesena_ulf.toml -j $(SIGNOFF_CORES) --out build/signoff/cesena_ulf
+# The top is signed off on its timing ECO, which reads the flow's own extraction of the routed layout
+signoff-top: signoff-group cesena_ulf-eco
+	$(SIGNOFF) run signoff/cesena_ulf.toml -D variant=eco -j $(SIGNOFF_CORES) --out build/signoff/cesena_ulf
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-handoff: ulf_group-views cesena_ulf-final
+handoff: ulf_group-eco-views cesena_ulf-eco
 	mkdir -p $(HANDOFF)
-	cp $(call results,ulf_group)/6_final.gds $(HANDOFF)/ulf_group.gds
+	cp $(FLOW_WORK)/ulf_group/results/ihp-sg13g2/ulf_group/eco/6_final.gds $(HANDOFF)/ulf_group.gds
 	cp $(FLOW_WORK)/ulf_group/views/ulf_group.lef $(FLOW_WORK)/ulf_group/views/ulf_group_*.lib $(HANDOFF)/
-	cp $(call results,cesena_ulf)/6_final.gds $(HANDOFF)/cesena_ulf.gds
+	cp $(FLOW_WORK)/cesena_ulf/results/ihp-sg13g2/cesena_ulf/eco/6_final.gds $(HANDOFF)/cesena_ulf.gds
 	for level in $(LEVELS); do \
 	  cp $(CURDIR)/build/signoff/$$level/layout/final.v $(HANDOFF)/$$level.v || exit 1; \
 	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \

@@ -26,6 +26,51 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - not routed
      - not routed
      - 363,646
+   * - :doc:`ulf_group_02_sram_clock_lead`
+     - ``ulf_group``
+     - clock tree
+     - 0.000 (+0.852)
+     - 0.000
+     - +0.016 (fast, estimate)
+     - not routed
+     - not routed
+     - 433,448
+   * - :doc:`ulf_group_03_tie_cells_global_route`
+     - ``ulf_group``
+     - global route
+     - 0.000 (+0.27)
+     - 0.000
+     - met
+     - 0 (was 31)
+     - not routed
+     - 434,319
+   * - :doc:`ulf_group_04_route_final`
+     - ``ulf_group``
+     - final, flow report
+     - 0.000 (+0.58)
+     - 0.000
+     - 0.00 (1 endpoint)
+     - 0
+     - 0 router markers
+     - 434,438
+   * - :doc:`ulf_group_05_signoff_base`
+     - ``ulf_group``
+     - final, sign-off
+     - +0.063
+     - 0.000
+     - -0.002 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 434,438
+   * - :doc:`ulf_group_06_eco`
+     - ``ulf_group``
+     - ECO, sign-off
+     - +0.074
+     - 0.000
+     - +0.023
+     - 0
+     - 0 router, 0 deck
+     - 435,204
    * - :doc:`cesena_ulf_01_placement`
      - ``cesena_ulf``
      - detailed placement
