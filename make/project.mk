@@ -60,8 +60,10 @@ signoff: signoff-group signoff-top checks
 signoff-group: ulf_group-eco ulf_group-eco-views
 	$(SIGNOFF) run signoff/ulf_group.toml -j $(SIGNOFF_CORES) --out build/signoff/ulf_group
 
-# The top is signed off on its timing ECO, which reads the flow's own extraction of the routed layout
-signoff-top: signoff-group cesena_ulf-eco
+# Extract the routed top, mend it by the timing ECO on that extraction, and sign off the ECO's layout
+signoff-top: signoff-group cesena_ulf-final
+	$(SIGNOFF) run signoff/cesena_ulf.toml --only parasitics -j $(SIGNOFF_CORES) --out build/signoff/cesena_ulf
+	$(MAKE) --no-print-directory cesena_ulf-eco
 	$(SIGNOFF) run signoff/cesena_ulf.toml -D variant=eco -j $(SIGNOFF_CORES) --out build/signoff/cesena_ulf
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC

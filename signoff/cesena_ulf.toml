@@ -34,6 +34,7 @@ name = "ulf_group"
 lef = "build/flow/ulf_group/views/ulf_group.lef"
 gds = "build/flow/ulf_group/results/ihp-sg13g2/ulf_group/base/6_final.gds"
 lib = { slow = "build/flow/ulf_group/views/ulf_group_slow.lib", typical = "build/flow/ulf_group/views/ulf_group_typ.lib", fast = "build/flow/ulf_group/views/ulf_group_fast.lib" }
+report = "build/signoff/ulf_group/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
