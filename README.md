@@ -9,7 +9,8 @@ partition at a fixed latency of seven cycles. The design holds 15 two-port 256x3
 <img src="runs/images/cesena_ulf_6_final.png" width="480" alt="Routed top level with four partitions below the interleaver band">
 
 **The design is not signed off.** Both levels are routed to GDS with no DRC marker and a clean LVS, and the
-testbench, coverage, mutants and gate simulation pass. Sign-off is open on slew and capacitance at a few pins
+testbench, coverage, mutants and gate simulation pass. The partition's whole sign-off run says SIGNOFF OPEN
+with one slew miss. Sign-off is open on slew and capacitance at a few pins
 of both levels, on port skew and clock slew at the top, on one antenna net and one scan crossing at the top,
 and on flat timing. `signoff/pending` lists every open item with its figure.
 
@@ -55,8 +56,8 @@ Open, each in `signoff/pending`:
 - Top: the base layout misses setup on one register-file path and hold on one shift path, which the timing ECO
   mends. On the ECO layout, 41 slew and 3 capacitance misses remain, because `repair_design` cannot buffer them
   (RSZ-0075), and one antenna net is at a ratio of 200.25 against 200.
-- Top: port skew of 0.885 ns against 0.5 ns on the lane-0 port registers and clock slew of 196 ps against
-  150 ps at the typical corner.
+- Top: port skew of 0.512 ns against 0.5 ns at one port register on the ECO layout (0.885 ns on the base
+  layout, with clock slew of 196 ps against 150 ps at the typical corner, which the ECO mended).
 - Top: scan chain 2 ends on slow-control registers, which the crossings check rejects. The fix
   (`flow/cesena_ulf/place_scan.tcl`) is written but the layout is not yet rebuilt from placement.
 - The partition's clock lead path is longer than the single local branch that the plan assumes. Hold margins
