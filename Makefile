@@ -51,7 +51,7 @@ inputs_route = flow/$(1)/config.mk:Routing $(wildcard flow/$(1)/partition_diodes
 inputs_final = flow/$(1)/config.mk:Final
 inputs_eco = flow/common/eco_procs.tcl flow/common/eco_hold.tcl flow/common/eco_route.tcl flow/$(1)/eco.tcl \
   $(wildcard constraints/$(1)_*.sdc) signoff/$(1).toml flow/$(1)/config.mk:ECO
-inputs_views = flow/$(1)/config.mk:Views scripts/liberty_supplies.tcl
+inputs_views = flow/$(1)/config.mk:Views scripts/liberty_supplies.tcl flow/common/write_view.tcl flow/common/view_checks.tcl
 
 # Steps of each stage
 define steps_synth
@@ -92,20 +92,22 @@ define steps_final
 	$(call orfs,$(1),final) do-finish do-gds
 endef
 
-# Write each timing view in a session of its own, since a session with several corners gives every view the slow clock-to-output
+# Write each timing view in a session of its own, since a session with several corners gives every view the slow
+# clock-to-output, and derate its check arcs there (flow/common/write_view.tcl)
 # Name each view's library after its corner, since OpenROAD keeps only the first of two libraries of one name, and
 # make its supplies supply pins, which the timing model writes as plain inputs
 # Write the views from a copy of the final constraints without input drivers, since the model would count the clock
-# port's driver into every arc and the top adds its own
+# port's driver into every arc and the top adds its own, and without port delays, which the check arcs replace
 define views_of
 	mkdir -p $(FLOW_WORK)/$(1)/views
 	cp $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.odb $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.odb
-	grep -v '^set_driving_cell' $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc \
+	grep -v '^set_driving_cell\|^set_input_delay\|^set_output_delay' $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc \
 	  > $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.sdc
-	if [ -f $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.spef ]; then \
-	  cp $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.spef $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.spef; fi
+	cp $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.spef $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.spef
+	$(call orfs,$(1),views) FLOW_VARIANT=$(2) do-generate_abstract CORNERS=typ
 	for corner in slow typ fast; do \
-	  $(call orfs,$(1),views) FLOW_VARIANT=$(2) do-generate_abstract CORNERS=$$$$corner || exit 1; \
+	  $(call orfs,$(1),views) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/write_view.tcl \
+	    RUN_LOG_NAME_STEM=7_view_$$$$corner CORNERS=$$$$corner ULF_VIEW_CORNER=$$$$corner || exit 1; \
 	  tclsh scripts/liberty_supplies.tcl $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(1)_$$$$corner.lib \
 	    $(FLOW_WORK)/$(1)/views/$(1)_$$$$corner.lib $(1)_$$$$corner VDD primary_power VSS primary_ground || exit 1; \
 	done

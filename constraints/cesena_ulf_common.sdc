@@ -32,4 +32,10 @@ set reset_inputs [get_ports {rst_word_n rst_sc_n}]
 
 # Budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
-set word_outside [at_mean_arrival clk_word]
+# Take the register that the top's own sign-off chose where a flat session names it, because the partitions'
+# registers would move the mean arrival in a flat design
+if {[info exists ::ulf_word_reference]} {
+  set word_outside [list -clock clk_word -reference_pin [get_pins $::ulf_word_reference]]
+} else {
+  set word_outside [at_mean_arrival clk_word]
+}

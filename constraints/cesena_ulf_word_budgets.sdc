@@ -19,7 +19,12 @@ set_output_delay {*}$word_outside -max 3.0 $test_outputs
 set_output_delay {*}$word_outside -min 0.0 $test_outputs
 
 # Register port, west edge, 40% of the slow-control period
-set slow_outside [at_mean_arrival clk_sc]
+# Take the register that the top's own sign-off chose where a flat session names it, as for the word clock
+if {[info exists ::ulf_sc_reference]} {
+  set slow_outside [list -clock clk_sc -reference_pin [get_pins $::ulf_sc_reference]]
+} else {
+  set slow_outside [at_mean_arrival clk_sc]
+}
 set_input_delay {*}$slow_outside -max 20.0 $register_inputs
 set_input_delay {*}$slow_outside -min 0.0 $register_inputs
 set_output_delay {*}$slow_outside -max 20.0 $register_outputs

@@ -71,6 +71,7 @@ checks-selftest:
 	$(PYTHON) scripts/scan_shift/run.py --level ulf_group --selftest-bad swap | grep "ERROR scan_out\[0\] is fed from scan_in\[1\]"
 	$(PYTHON) scripts/scan_shift/run.py --level ulf_group --selftest-bad enable | grep "^scan_shift: FAIL scan shift or capture went wrong"
 	$(PYTHON) scripts/flat_sessions.py timing --selftest-bad | grep -m1 "unannotated drivers"
+	$(PYTHON) scripts/flat_sessions.py timing --selftest-bad reference | grep "^flat_sessions: FAIL no reference pin for clk_word in .*cesena_ulf_func_fast_sta.tsv"
 	$(PYTHON) scripts/flat_sessions.py clock --selftest-bad | grep -m1 "over the 0.1 ns limit"
 	$(PYTHON) scripts/flat_report.py --selftest-bad | grep "^flat_report: FAIL missing"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/pin_table.py --selftest-bad | grep "^pin_table: FAIL cesena_ulf: 400 pins matching"
@@ -78,6 +79,10 @@ checks-selftest:
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/utilization.py --selftest-bad | grep "is 45.00 um, over 30.0 um"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_views.py --level ulf_group --views $(FLOW_WORK)/ulf_group/views \
 	  --selftest-bad | grep "ERROR LEF ulf_group.lef: pin .* has Metal"
+	$(call orfs,ulf_group,views) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/write_view.tcl \
+	  RUN_LOG_NAME_STEM=7_view_selftest CORNERS=fast ULF_VIEW_CORNER=fast \
+	  ULF_VIEW_SELFTEST_MODEL=$(FLOW_WORK)/ulf_group/results/ihp-sg13g2/ulf_group/eco/ulf_group_slow_stock.lib \
+	  | grep "FLW-0993.*differ from the model's arcs"
 	$(MAKE) --no-print-directory check-floorplan-fails
 
 # Both levels from a clean checkout to their final databases, the sign-off tool on each in order, then the own checks

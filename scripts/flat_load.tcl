@@ -12,15 +12,20 @@ proc flat_file {path} {
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set root [file dirname [file dirname [file normalize [info script]]]]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corner_libs [dict create \
-  slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib} \
-  fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib}]
 puts "flat: mode $mode, corner $corner"
+
+# Take the cells from the flow's platform copy, which sign-off and the partition views read, since the kit's own copy
+# is a later revision with other delays
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner_libs [dict create \
+  slow [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+  fast [list $platform/sg13g2_stdcell_fast_1p32V_m40C.lib $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
 
 # Cells and SRAMs of the corner, then the partition's netlist under the top's
 foreach lib [dict get $corner_libs $corner] {
-  read_liberty [flat_file $kit/$lib]
+  read_liberty [flat_file $lib]
+  puts "flat: read $lib"
 }
 read_verilog [flat_file $::env(FLAT_GROUP_NETLIST)]
 read_verilog [flat_file $::env(FLAT_TOP_NETLIST)]
@@ -36,8 +41,22 @@ foreach instance {u_group0 u_group1 u_group2 u_group3} {
   read_spef -path $instance [flat_file $::env(FLAT_GROUP_SPEF)]
 }
 
+# Set the reference registers of the port budgets where they are given
+foreach {variable global} {FLAT_WORD_REFERENCE ::ulf_word_reference FLAT_SC_REFERENCE ::ulf_sc_reference} {
+  if {[info exists ::env($variable)]} {
+    set $global $::env($variable)
+    puts "flat: $global [set $global]"
+  } else {
+    puts "flat: $global not given, the constraints take at_mean_arrival"
+  }
+}
+
 # Constraints of the mode, with propagated clocks once the tree is built
 set ::clock_tree_built $::env(FLAT_TREE)
 set sdc $root/constraints/cesena_ulf_$mode.sdc
 read_sdc [flat_file $sdc]
+# Propagate the clocks here as well, because at_mean_arrival, which also does it, is skipped where a reference is given
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 puts "flat: read [file tail $sdc], clock tree built $::clock_tree_built"

@@ -16,9 +16,11 @@ MODES = ["func", "shift", "mbist"]
 CORNERS = ["slow", "fast"]
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 STAGES = ["6_final", "5_route", "4_cts", "3_place"]
-PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PLATFORM = FLOW_HOME / "platforms/ihp-sg13g2"
 SCRIPTS = {"timing": "flat_timing.tcl", "clock": "clock_report.tcl"}
 FOLDERS = {"timing": "flat_timing", "clock": "clock_report"}
+REFERENCE_VARIABLES = {"clk_word": "FLAT_WORD_REFERENCE", "clk_sc": "FLAT_SC_REFERENCE"}
 FIGURE_KEYS = ["mode", "corner", "inputs", "summary", "boundary", "trigger", "partition_groups", "top_groups",
                "result"]
 
@@ -32,8 +34,8 @@ def finish(passed, reason):
     sys.exit(0 if passed else 1)
 
 
-def latest_db(level):
-    results = ROOT / f"build/flow/{level}/results/ihp-sg13g2/{level}/base"
+def latest_db(level, source):
+    results = source / f"flow/{level}/results/ihp-sg13g2/{level}/base"
     for stage in STAGES:
         if (results / f"{stage}.odb").is_file():
             return stage, results / f"{stage}.odb"
@@ -41,12 +43,12 @@ def latest_db(level):
 
 
 # Write a level's netlist and its parasitics estimated from placement
-def estimate(level, build):
-    stage, db = latest_db(level)
+def estimate(level, source, build):
+    stage, db = latest_db(level, source)
     env = dict(os.environ, ULF_ODB=str(db), ULF_SPEF=str(build / f"{level}.spef"),
                ULF_NETLIST=str(build / f"{level}.v"), PLATFORM_DIR=str(PLATFORM))
     if level == "cesena_ulf":
-        env["ULF_EXTRA_LIBS"] = str(ROOT / "build/flow/ulf_group/views/ulf_group_slow.lib")
+        env["ULF_EXTRA_LIBS"] = str(source / "flow/ulf_group/views/ulf_group_slow.lib")
     say(f"estimating parasitics of {level} from {db}")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
                              str(ROOT / "scripts/estimate_spef.tcl")], env=env, capture_output=True, text=True,
@@ -68,6 +70,47 @@ def broken_spef(source, target):
     say(f"broken copy {target}: parasitics of '{match.group(0).split()[1]}' removed")
 
 
+# Reference register of each clock's port budgets, as the top's sign-off set them
+def signoff_references(path):
+    if not path.is_file():
+        finish(False, f"no sign-off timing record {path}")
+    clocks = []
+    pins = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[:2] == ["sdc", "create_clock"] and "-name" in fields[:-1]:
+            clocks.append(fields[fields.index("-name") + 1])
+        if fields[0] != "sdc" or fields[1] not in ("set_input_delay", "set_output_delay"):
+            continue
+        if "-clock" not in fields[:-1] or "-reference_pin" not in fields[:-1]:
+            finish(False, f"{path} line {number}: {fields[1]} without a clock and a reference pin")
+        clock = fields[fields.index("-clock") + 1].removeprefix("clocks:")
+        pins.setdefault(clock, set()).add(fields[fields.index("-reference_pin") + 1].removeprefix("pins:"))
+    if "clk_word" not in clocks:
+        finish(False, f"no clock clk_word in {path}")
+    for clock in clocks:
+        if clock in REFERENCE_VARIABLES and clock not in pins:
+            finish(False, f"no reference pin for {clock} in {path}")
+    for clock, names in pins.items():
+        if clock not in REFERENCE_VARIABLES:
+            finish(False, f"{path} gives a reference pin for {clock}, which the flat constraints do not take")
+        if len(names) > 1:
+            finish(False, f"the ports of {clock} name {len(names)} reference pins in {path}: "
+                          f"{', '.join(sorted(names))}")
+    return {clock: names.pop() for clock, names in pins.items()}
+
+
+# Copy a sign-off timing record without the port delays that name a reference pin
+def unreferenced_record(source, target):
+    if not source.is_file():
+        finish(False, f"no sign-off timing record {source}")
+    lines = source.read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not (re.match(r"sdc\tset_(input|output)_delay\t", line) and
+                                           "\t-reference_pin\t" in line)]
+    target.write_text("".join(kept))
+    say(f"broken copy {target}: {len(lines) - len(kept)} port delays with a reference pin removed")
+
+
 # Read a timing session's figures, or say why they are unusable
 def session_figures(path, mode, corner):
     try:
@@ -86,11 +129,14 @@ def session(check, mode, corner, inputs, build):
     excerpt = build / f"{check}_{mode}_{corner}_paths.txt"
     for stale in (figures_file, excerpt):
         stale.unlink(missing_ok=True)
-    env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TREE=inputs["tree"],
+    env = {key: value for key, value in os.environ.items() if key not in REFERENCE_VARIABLES.values()}
+    env.update(FLOW_HOME=str(FLOW_HOME), FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TREE=inputs["tree"],
                FLAT_JSON=str(figures_file), FLAT_EXCERPT=str(excerpt),
                FLAT_TOP_NETLIST=str(inputs["top_netlist"]), FLAT_GROUP_NETLIST=str(inputs["group_netlist"]),
                FLAT_TOP_SPEF=str(inputs["top_spef"]).format(corner=SIGNOFF_CORNERS[corner] if inputs["signoff_names"] else corner),
                FLAT_GROUP_SPEF=str(inputs["group_spef"]).format(corner=SIGNOFF_CORNERS[corner] if inputs["signoff_names"] else corner))
+    for clock, pin in inputs["references"].get((mode, corner), {}).items():
+        env[REFERENCE_VARIABLES[clock]] = pin
     if inputs["limits"].get(mode):
         env["FLAT_CLOCK_SLEW_LIMIT"] = inputs["limits"][mode]
     say(f"{check} {mode} {corner}: starting, log in {log}")
@@ -129,10 +175,14 @@ def main():
     parser.add_argument("--top-spef", help="path with {corner} where the file differs by corner")
     parser.add_argument("--group-spef", help="path with {corner} where the file differs by corner")
     parser.add_argument("--tree", choices=["0", "1"], help="whether the clock tree is built (default: from the inputs)")
-    parser.add_argument("--build", type=Path)
+    parser.add_argument("--build", type=Path, help="output folder (default: build/checks/ of the checkout)")
+    parser.add_argument("--from-build", type=Path, default=ROOT / "build",
+                        help="folder whose flow/ and signoff/ results are read (default: build/ of the checkout)")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--selftest-bad", action="store_true",
-                        help="timing: drop one partition net's parasitics; clock: hold the clock slew to 0.1 ns")
+    parser.add_argument("--selftest-bad", nargs="?", const="session", choices=["session", "reference"],
+                        help="session (the default): timing drops one partition net's parasitics, clock holds the "
+                             "clock slew to 0.1 ns; reference: the top's sign-off record of func at fast loses the "
+                             "port delays that name a reference pin")
     args = parser.parse_args()
 
     if not shutil.which("sta") or not shutil.which("openroad"):
@@ -141,10 +191,10 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
 
     # Inputs: given, else from sign-off runs of both levels, else estimated from the placed databases
-    signoff = {level: ROOT / f"build/signoff/{level}" for level in ("cesena_ulf", "ulf_group")}
+    signoff = {level: args.from_build / f"signoff/{level}" for level in ("cesena_ulf", "ulf_group")}
     inputs = {"top_netlist": args.top_netlist, "group_netlist": args.group_netlist,
               "top_spef": args.top_spef, "group_spef": args.group_spef, "tree": args.tree,
-              "signoff_names": False}
+              "signoff_names": False, "references": {}}
     source = "given files"
     if not all(inputs[k] for k in ("top_netlist", "group_netlist", "top_spef", "group_spef")):
         ready = all((signoff[level] / "layout/final.v").is_file() and
@@ -159,7 +209,7 @@ def main():
             inputs["tree"] = inputs["tree"] or "1"
             inputs["signoff_names"] = True
         else:
-            stages = [estimate(level, build) for level in ("ulf_group", "cesena_ulf")]
+            stages = [estimate(level, args.from_build, build) for level in ("ulf_group", "cesena_ulf")]
             source = (f"placed databases ({stages[0]} and {stages[1]}) with parasitics estimated from placement, "
                       "one set for both corners")
             inputs.update(top_netlist=build / "cesena_ulf.v", group_netlist=build / "ulf_group.v",
@@ -167,9 +217,27 @@ def main():
             inputs["tree"] = inputs["tree"] or ("0" if "3_place" in stages else "1")
     inputs["tree"] = inputs["tree"] or "1"
     say(f"inputs: {source}, clock tree built {inputs['tree']}")
-    if args.selftest_bad and args.check == "timing":
+    if args.selftest_bad == "session" and args.check == "timing":
         broken_spef(Path(str(inputs["group_spef"]).format(corner=SIGNOFF_CORNERS["slow"] if inputs["signoff_names"] else "slow")), build / "ulf_group_broken.spef")
         inputs["group_spef"] = build / "ulf_group_broken.spef"
+
+    # Reference registers of the port budgets from the top's sign-off, where its layout is the one timed
+    if args.selftest_bad == "reference" and not inputs["signoff_names"]:
+        finish(False, "the reference selftest needs the sign-off layouts and records of both levels")
+    if inputs["signoff_names"]:
+        for mode in MODES:
+            for corner in CORNERS:
+                record = signoff["cesena_ulf"] / f"timing/{mode}/{SIGNOFF_CORNERS[corner]}/sta.tsv"
+                if args.selftest_bad == "reference" and (mode, corner) == ("func", "fast"):
+                    unreferenced_record(record, build / "cesena_ulf_func_fast_sta.tsv")
+                    record = build / "cesena_ulf_func_fast_sta.tsv"
+                references = signoff_references(record)
+                inputs["references"][mode, corner] = references
+                say(f"{mode} {corner}: " + ", ".join(f"{clock} from {pin}" for clock, pin in references.items()))
+    else:
+        say("reference registers: at_mean_arrival of the constraints, since the inputs are not the sign-off layouts")
+    if args.selftest_bad == "reference":
+        finish(False, "the reference records passed, so the reference step missed its broken record")
 
     # Clock slew limit of each mode, where its constraints set one on clock paths
     limits = {}
@@ -183,7 +251,7 @@ def main():
                     if re.match(r"\s*set_max_transition\b.*-clock_path", line):
                         limits[mode] = re.findall(r"\s(\d+\.?\d*)(?:\s|$)", line)[0]
                         say(f"{mode}: clock path slew limit {limits[mode]} ns in {path.name}")
-            if args.selftest_bad:
+            if args.selftest_bad == "session":
                 limits[mode] = "0.1"
                 say(f"{mode}: clock path slew limit forced to 0.1 ns, which no tree here meets")
     # Six sessions, a few at a time, one thread each
@@ -209,7 +277,9 @@ def main():
 
     # Record the inputs and verdicts for the reports
     sessions = [{"mode": row["mode"], "corner": row["corner"], "result": row["result"]} for row in rows]
-    record = {"check": args.check, "source": source, "selftest_bad": args.selftest_bad, "sessions": sessions}
+    references = [{"mode": mode, "corner": corner, **pins} for (mode, corner), pins in inputs["references"].items()]
+    record = {"check": args.check, "source": source, "selftest_bad": args.selftest_bad, "references": references,
+              "sessions": sessions}
     (build / "summary.json").write_text(json.dumps(record, indent=2) + "\n")
     failed = [f"{row['mode']} {row['corner']}" for row in rows if row["result"] != "PASS"]
     if failed:

@@ -2,11 +2,14 @@
 
 set corner $::env(ULF_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set views $::env(ULF_GROUP_VIEWS)
 set corner_libs [dict create \
-  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  slow [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $views/ulf_group_slow.lib] \
-  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  typ [list $cells/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib $views/ulf_group_typ.lib] \
+  fast [list $cells/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $views/ulf_group_fast.lib]]
 
 # Load one corner, the routed top and its parasitics

@@ -1,12 +1,13 @@
 # Timing model of the top at one corner
 
-# Pick the corner's libraries
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Pick the corner's libraries, the cells from the flow's platform as sign-off reads them
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set corner_libs [dict create \
-  slow [list sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib] \
-  typ [list sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib] \
-  fast [list sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]]
+  slow [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib $kit/${sram}_slow_1p08V_125C.lib] \
+  typ [list $cells/sg13g2_stdcell_typ_1p20V_25C.lib $kit/${sram}_typ_1p20V_25C.lib] \
+  fast [list $cells/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/${sram}_fast_1p32V_m55C.lib]]
 if {![dict exists $corner_libs $view]} {
   utl::error FLW 985 "ULF_VIEW is $view, not one of lef [dict keys $corner_libs]."
 }
@@ -16,7 +17,7 @@ set spef_file [input_file [setting ULF_SPEF $results/6_final.spef]]
 
 # Load one corner alone, since a session with several corners gives every view the slow clock-to-output
 foreach lib [dict get $corner_libs $view] {
-  read_liberty [input_file $kit/$lib]
+  read_liberty [input_file $lib]
 }
 read_liberty $group_lib
 read_db $odb_file
@@ -70,6 +71,10 @@ set stream [open $raw_lib]
 set text [read $stream]
 close $stream
 file delete $raw_lib
+
+# Derate the check arcs, since write_timing_model leaves the derates out of them
+source [file join [file dirname [file dirname [info script]]] flow common view_checks.tcl]
+set text [ulf_derate_checks $text]
 
 # Turn the supply pins into pg_pins, since the model writes them as plain inputs
 source [file join [file dirname [info script]] liberty_supplies.tcl]

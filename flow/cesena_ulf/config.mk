@@ -92,6 +92,6 @@ export ADDITIONAL_GDS += $(ULF_GROUP_GDS)
 endif
 
 # ECO
-# Leave 0.05 ns of hold, and 0.06 ns more at the partitions' inputs (see eco.tcl)
+# Leave 0.05 ns of hold
 export ULF_ECO_HOLD_MARGIN = 0.05
 export ULF_ECO_ROUTE_PASSES = 12

@@ -104,11 +104,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 puts "eco: $driven register clock pins given a buffer of their own for slew"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# Hold the partitions' inputs to 0.06 ns more, since flat timing read hold at their channel inputs up to 0.06 ns
-# worse than the partition's view did
-set_clock_uncertainty -hold 0.11 [get_pins u_group*/clk_word]
 repair_timing -hold -hold_margin $::env(ULF_ECO_HOLD_MARGIN)
-set_clock_uncertainty -hold 0.05 [get_pins u_group*/clk_word]
 ulf_legalize $state
 
 ulf_eco_report "after the repair, parasitics of new nets not estimated"

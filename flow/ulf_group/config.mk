@@ -62,8 +62,13 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Views
 export ABSTRACT_SOURCE ?= 6_views
+# Clock transition at the clk_word pins of the routed top, the middle of the four pins (0.163 to 0.173 ns at slow,
+# 0.111 to 0.117 at typical, 0.075 to 0.082 at fast, scripts/partition_context.tcl on the release 1.0 layout)
+export ULF_VIEW_CLOCK_TRANSITIONS = slow 0.168 typ 0.114 fast 0.078
 
 # ECO
-# Leave 0.04 ns of hold, since flat timing read hold inside a partition up to 0.06 ns worse than its own run
+# Leave 0.04 ns of hold. The margin was set while the flat sessions read a later revision of the cell library than
+# sign-off, and it is kept so that the partition's layout stays as signed off. On sign-off's library, hold inside a
+# partition reads the same flat as alone, within 1 ps.
 export ULF_ECO_HOLD_MARGIN = 0.04
 export ULF_ECO_ROUTE_PASSES = 8
