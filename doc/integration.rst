@@ -26,7 +26,8 @@ Liberty, and every instance by name and cell for the netlist.
        is left open between them
    * - Timing
      - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``, each written in a session of its own from
-       the ``func`` constraints without input drivers
+       the ``func`` constraints without input drivers. Their setup and hold arcs carry the 5% OCV derates of the
+       constraints, and their delay arcs do not, so apply the same derates to the macro's cell delays
    * - Netlists
      - ``cesena_ulf.v``, ``ulf_group.v``, both from the sign-off run
    * - Parasitics
@@ -123,7 +124,7 @@ and ``scripts/partition_context.tcl`` measures them on the routed top.
      - Partition constraint
      - Measured on the routed top (first release run, commit ``102723a``)
    * - Clock transition at ``clk_word``
-     - driven by ``sg13g2_buf_4``, weaker than the top's own driver
+     - driven by ``sg13g2_buf_4``, which gives 0.278, 0.158 and 0.098 ns at the pin at slow, typical and fast
      - an ``sg13g2_buf_8`` beside each pin; 0.164 to 0.173 ns at slow, 0.072 to 0.082 ns at fast
    * - Clock arrival at the four ``clk_word`` pins
      - port budgets count from the partition's own mean register arrival
@@ -137,9 +138,17 @@ and ``scripts/partition_context.tcl`` measures them on the routed top.
 
 Because every budget counts from a mean arrival, the top must clock each partition so that the partition's mean
 register arrival equals the top's own, and its hold repair must see the partitions' views. The flat sessions
-check both across the boundary. The data inputs are timed in the partition with ``sg13g2_buf_4`` drivers, which give faster
+check both across the boundary. The partition's clock constraint gives a slower edge at ``clk_word`` than the top
+delivers at every corner, by 20% at fast to 60% at slow (measured in a session of the routed partition with its
+sign-off parasitics). The data inputs are timed in the partition with ``sg13g2_buf_4`` drivers, which give faster
 transitions than the slowest pins receive from the top, so only the flat sessions time those pins with their real
 transitions.
+
+The partition's views are written with the ``clk_word`` transition that the top delivers (0.168, 0.114 and
+0.078 ns at slow, typical and fast), and their check arcs carry the OCV derates, which ``write_timing_model``
+leaves out. On the release 1.0 layout the top's sign-off then read hold at the partitions' channel inputs 0.012 to
+0.058 ns worse than the flat sessions, because the view lumps the partition's clock net on its pin
+(``runs/cesena_ulf_08_view_arcs.rst``).
 
 Test
 ----

@@ -146,3 +146,12 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - 0
      - 0 router
      - not measured
+   * - :doc:`cesena_ulf_08_view_arcs`
+     - both levels
+     - timing sessions on the release 1.0 build, views and flat sessions only
+     - +0.678 (flat)
+     - 0.000
+     - -0.041 (flat, fast)
+     - not routed again
+     - not routed again
+     - not changed
