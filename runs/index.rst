@@ -146,3 +146,12 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - 0
      - 0 router
      - not measured
+   * - :doc:`release_1_1`
+     - both levels
+     - release 1.1, sign-off of both levels
+     - +0.926 (partition), +1.002 (top)
+     - 0.000
+     - +0.023 (partition), +0.051 (top)
+     - 0
+     - 0 router, 0 deck
+     - 449,013 (partition), 422,142 (top)
