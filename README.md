@@ -27,6 +27,17 @@ SIGNOFF PASS cesena_ulf: 30 passed; not applicable: frozen, rebuilt, faults, rec
 Release 1.0 (tag `v1.0`, `runs/release_1_0.rst`) signed off the partition only. The top missed hold by 0.041 ns on
 two scan data inputs, which the ECO's second round on its own parasitics closes.
 
+## After release 1.1
+
+The commits after `v1.1` change how the timing views are written and how the flat sessions read the design, and
+have not yet been through a release run (`runs/cesena_ulf_08_view_arcs.rst`):
+
+- The partition's views and the top's hand-off model carry the OCV derates in their setup and hold arcs, and the
+  partition's views are written with the `clk_word` transition that the top delivers. The top's ECO no longer adds
+  0.06 ns of hold uncertainty at the partitions' clock pins.
+- The flat sessions read the platform's cell library and the reference registers of the top's sign-off, as
+  sign-off does.
+
 ## Targets and results
 
 Every layout figure below comes from the release 1.1 run, at commit `38b4032`.
