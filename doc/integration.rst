@@ -46,7 +46,7 @@ memory-test pins sit on the east edge.
 Signals use Metal1 to TopMetal1. TopMetal2 carries only the macro's power straps, which you feed at their
 ends on the east and west edges. Keep 5 um between your TopMetal2 and the macro's straps where they run side by
 side for more than 50 um. The macro's own share of the static IR-drop budget is 2.0% at the top and 1.0% in a
-partition, which leaves nothing for your grid within a 3% budget. The first release run's sign-off measured 0.51% at the
+partition, which leaves nothing for your grid within a 3% budget. The sign-off of release 1.2 measured 0.53% at the
 top and 0.13% in a partition on the sustained workload, fed at the strap ends only.
 
 Timing
@@ -83,8 +83,8 @@ Clocks and resets
 ``clk_word`` enters on the west edge and drives a spine along the band: one ``sg13g2_buf_16`` beside the pin
 drives the band's centre, from where eight trunk buffers feed the taps to the west and east. The four partitions
 are clocked from taps beside their clock pins, delayed so that their registers see the clock at the mean arrival
-of the top's registers. The insertion from the die pin to the registers is given below, from the first release run's
-sign-off (commit ``102723a``). ``clk_sc`` has a small tree of its own.
+of the top's registers. The insertion from the die pin to the registers is given below, from the sign-off of
+release 1.2 (commit ``d516b8d``). ``clk_sc`` has a small tree of its own.
 
 .. list-table::
    :header-rows: 1
@@ -94,13 +94,13 @@ sign-off (commit ``102723a``). ``clk_sc`` has a small tree of its own.
      - Typical
      - Fast
    * - ``clk_word``, mean register arrival
-     - 3.651 ns
-     - 2.359 ns
-     - 1.631 ns
+     - 3.719 ns
+     - 2.401 ns
+     - 1.661 ns
    * - ``clk_sc``, mean register arrival
-     - 0.535 ns
-     - 0.339 ns
-     - 0.226 ns
+     - 0.534 ns
+     - 0.336 ns
+     - 0.223 ns
 
 Start the block with both clocks running and both resets low. Hold ``rst_word_n`` low for at least 4 cycles of
 ``clk_word`` and ``rst_sc_n`` for at least 4 cycles of ``clk_sc``, and release them in either order. The word
@@ -122,16 +122,16 @@ and ``scripts/partition_context.tcl`` measures them on the routed top.
 
    * - Item
      - Partition constraint
-     - Measured on the routed top (first release run, commit ``102723a``)
+     - Measured on the routed top (release 1.2, commit ``d516b8d``)
    * - Clock transition at ``clk_word``
      - driven by ``sg13g2_buf_4``, which gives 0.278, 0.158 and 0.098 ns at the pin at slow, typical and fast
-     - an ``sg13g2_buf_8`` beside each pin; 0.164 to 0.173 ns at slow, 0.072 to 0.082 ns at fast
+     - an ``sg13g2_buf_8`` beside each pin; 0.164 to 0.173 ns at slow, 0.075 to 0.082 ns at fast
    * - Clock arrival at the four ``clk_word`` pins
      - port budgets count from the partition's own mean register arrival
-     - 1.760 to 2.018 ns at slow, 0.912 to 1.009 ns at fast
+     - 1.830 to 2.022 ns at slow, 0.862 to 0.930 ns at fast
    * - Transition at the other inputs
      - driven by ``sg13g2_buf_4``
-     - median 0.064 ns at slow, 99% of the pins under 0.56 ns, worst 0.77 ns (``mbist_addr[4]``)
+     - median 0.062 ns at slow, 99% of the pins under 0.57 ns, worst 0.75 ns (``mbist_addr[1]``)
    * - Input and output budgets
      - from the partition's mean clock arrival, minimum delays 0.0 ns
      - the top's registers on these paths are clocked within the port-skew limit of the mean

@@ -155,3 +155,21 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - not routed again
      - not routed again
      - not changed
+   * - :doc:`release_1_1`
+     - both levels
+     - release 1.1, sign-off of both levels
+     - +0.926 (partition), +1.002 (top)
+     - 0.000
+     - +0.023 (partition), +0.051 (top)
+     - 0
+     - 0 router, 0 deck
+     - 449,013 (partition), 422,142 (top)
+   * - :doc:`release_1_2`
+     - both levels
+     - release 1.2, sign-off of both levels
+     - +0.926 (partition), +0.900 (top)
+     - 0.000
+     - +0.023 (partition), +0.008 (top)
+     - 0
+     - 0 router, 0 deck
+     - 449,013 (partition), 423,192 (top)

@@ -6,56 +6,51 @@ frames at the top (`cesena_ulf`), interleaves the frames through SRAM and sends 
 8.8 Gb/s, with a word clock of 133.33 MHz. Every lane block also carries an 8-bit trigger field of its
 partition at a fixed latency of seven cycles. The design holds 15 two-port 256x32 SRAMs.
 
-<img src="runs/images/cesena_ulf_6_final.png" width="480" alt="Routed top level with four partitions below the interleaver band">
+<img src="runs/images/release_1_2_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
 
-**Release 1.0 is not signed off.** The partition `ulf_group` is signed off (SIGNOFF PASS). The top `cesena_ulf`
-passed every sign-off check but `slack`: two scan data inputs miss hold by 0.041 ns at the fast corner. Flat timing
-across both levels meets setup in every mode and corner and misses hold at fast on five scan data inputs of the top,
-by up to 0.064 ns. `signoff/pending` lists both items with their figures.
+**Release 1.2 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for the
+top `cesena_ulf`, the flat sessions across both levels pass in every mode and corner, and `signoff/pending` is
+empty.
 
-## Release 1.0
+## Release 1.2
 
-Release 1.0 is the annotated tag `v1.0`. Its figures come from one run of `make -k -j2 signoff` and `make handoff` from a
-clean checkout of commit `102723a` with an empty build folder, recorded in `runs/release_1_0.rst`. The tag marks
-that commit with this README, the run's record and its generated documents added, and nothing else changed:
+Release 1.2 is the annotated tag `v1.2`. Its figures come from one run of `make -k -j2 signoff` and `make handoff`
+from a clean checkout of commit `d516b8d` with an empty build folder, recorded in `runs/release_1_2.rst`. The tag
+marks that commit with this README, the run's record, its generated documents, its layout pictures and its figures
+in the integration notes added, and nothing else changed:
 
 ```
 SIGNOFF PASS ulf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-SIGNOFF FAIL cesena_ulf (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+SIGNOFF PASS cesena_ulf: 30 passed; not applicable: frozen, rebuilt, faults, record
 ```
 
-## After release 1.0
+Earlier releases:
 
-The commits after `v1.0` change the flow's ECO stage and have not yet been through a release run:
-
-- A second ECO round repairs hold in every mode on the parasitics of the first round's own routing. On a copy of the
-  release run's top database it added 13 hold buffers and routed 26 nets clean. A whole sign-off of that copy then
-  passed every check but `record` (no row for the copy's name), and the flat sessions passed in every mode and
-  corner, with +0.003 ns of hold at fast (`runs/cesena_ulf_07_eco_round.rst`). These are development figures, not
-  a release.
-- A second release run at commit `1382f38` stopped in the partition's second round: recreating a port net destroyed its
-  port (`ORD-2008`). Port nets are now taken up without being recreated.
+| Tag | Record | Sign-off |
+|---|---|---|
+| `v1.1` | `runs/release_1_1.rst` | both levels PASS, with views whose check arcs carry no OCV derates and 0.06 ns of extra hold uncertainty at the partitions' inputs in the top's ECO |
+| `v1.0` | `runs/release_1_0.rst` | partition PASS, top FAIL on hold at two scan data inputs (-0.041 ns) |
 
 ## Targets and results
 
-Every layout figure below comes from that release run, at commit `102723a`.
+Every layout figure below comes from the release 1.2 run, at commit `d516b8d`.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Word clock, partition | 133.33 MHz (7.5 ns), slow and fast, every mode | setup +0.926 ns, hold +0.015 ns | signoff `slack` |
-| Word clock, top | as above | setup +0.759 ns, hold -0.041 ns | signoff `slack` |
-| Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.614 ns, hold -0.064 ns | `make checks`, `doc/flat_timing.rst` |
+| Word clock, partition | 133.33 MHz (7.5 ns), slow and fast, every mode | setup +0.926 ns, hold +0.023 ns | signoff `slack` |
+| Word clock, top | as above | setup +0.900 ns, hold +0.008 ns | signoff `slack` |
+| Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.699 ns, hold +0.008 ns | `make checks`, `doc/flat_timing.rst` |
 | Sustained readout | 224 bits a cycle | 224.00 | signoff `bench`, `+test=workload` |
 | Trigger latency | at most 7 cycles, constant | 7 in every block | signoff `bench` |
 | Die outline | 3,080.72 um x 2,060.72 um within 0.1% | 3080.72 um x 2060.72 um | signoff `goals` |
 | Partition outline | 727.68 um x 1,417.50 um within 0.1% | 727.68 um x 1417.50 um | signoff `goals` |
-| Port skew of `clk_word` at the top | at most 0.5 ns (with macros) | 0.352 ns at slow, 0.162 ns at fast | signoff `clocks` |
-| Clock slew at typical | at most 150 ps | partition 70.3 ps, top 141.6 ps | signoff `clocks` |
-| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.125%, top 0.509% | signoff `ir` |
+| Port skew of `clk_word` at the top | at most 0.5 ns (with macros) | 0.434 ns at slow, 0.179 ns at fast | signoff `clocks` |
+| Clock slew at typical | at most 150 ps | partition 70.3 ps, top 125.3 ps | signoff `clocks` |
+| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.125%, top 0.534% | signoff `ir` |
 | DRC and LVS | clean, no waiver | 0 and 0 markers, LVS pass | signoff `drc`, `lvs` |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 100% and 85% in control, partition 97% and 90% | signoff `mutants` |
-| Power, sustained workload | reported | partition 45.5 mW, top 291.2 mW (typical) | signoff `power` |
+| Power, sustained workload | reported | partition 45.5 mW, top 291.7 mW (typical) | signoff `power` |
 
 ## Cells
 
@@ -66,22 +61,23 @@ The whole design counts the partition four times.
 | Level | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Cells | Fill, decap, diodes | Macros |
 |---|---|---|---|---|---|---|---|---|
 | `ulf_group` | synthesis | 7,544 | 3,761 | 2,180 | 2 | 13,487 | 0 | 2 |
-| `ulf_group` | placed | 7,544 | 3,761 | 6,933 | 3,274 | 21,512 | 34,860 | 2 |
+| `ulf_group` | placed | 7,544 | 3,761 | 6,934 | 3,274 | 21,513 | 34,860 | 2 |
 | `cesena_ulf` | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 | 0 | 11 |
-| `cesena_ulf` | placed | 4,479 | 3,282 | 8,584 | 3,169 | 19,514 | 43,754 | 11 |
+| `cesena_ulf` | placed | 4,479 | 3,282 | 8,703 | 3,169 | 19,633 | 43,808 | 11 |
 | whole design | synthesis | | | | | 63,042 | | |
-| whole design | placed | | | | | 105,562 | | |
+| whole design | placed | | | | | 105,685 | | |
 
-## Open items
+## Known limits
 
-- `cesena_ulf:slack`: hold -0.041 ns (fast) and -0.015 ns (typical) at `g_lane[1].u_lane.payload[7]/SCD` from
-  `u_interleaver.g_sram[2].write_data_pin[15]`, 2 of 9,491 endpoints, in every mode. The timing ECO left them at
-  +0.050 ns on its estimates, and its own new nets and clock branches read worse once extracted.
-- `flat_timing`: hold -0.064 ns at fast in `func`, `shift` and `mbist` on five scan data inputs of the top, the two
-  above and three within 6 ps of zero. The partitions' channel inputs no longer miss.
-
-The whole design holds 63,042 cells at synthesis, against the 74,000 that the requirements expect, and 105,562 as
-placed, of which 3,274 a partition and 3,169 at the top are the tie cells of flops without a reset.
+- The whole design holds 63,042 cells at synthesis, against the 74,000 that the requirements expect, and 105,685
+  as placed, of which 3,274 a partition and 3,169 at the top are the tie cells of flops without a reset.
+- The top's thinnest margin is +0.008 ns, the removal check from `rst_sc_n` at the slow-control reset
+  synchronizer in `shift` at fast. The ECO's hold repair does not treat removal checks.
+- The partition's views lump its `clk_word` net on the pin, so the top reads hold at the partitions' inputs up to
+  about 0.06 ns worse than flat timing does (`runs/cesena_ulf_08_view_arcs.rst`).
+- The partition's data inputs are timed with `sg13g2_buf_4` drivers, which give faster transitions than the
+  slowest pins receive from the top (up to 0.75 ns at slow), so only the flat sessions time those pins with their
+  real transitions.
 
 The RTL changed after the first freeze (commit `2f7e576`) once, in commit `1b33108`: the register file's read path
 (review row C1). The outlines stayed as frozen.
