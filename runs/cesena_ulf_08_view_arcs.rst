@@ -90,8 +90,11 @@ first would need a clock buffer at the partition's ``clk_word`` pin, which means
 The reference register moves no worst figure, because the worst endpoints are inside the top. It moves the die's
 port budgets by about 0.03 ns at fast (channel-input hold +0.028, lane-output hold -0.028 ns).
 
-Not run
--------
+Result and what was not run
+---------------------------
 
-The top was not laid out again with the new views here. The next release run builds it from them. The views of
-slow and typical were written and checked but not compared with flat timing, and neither were setup arcs.
+The top was not laid out again with the new views in this run. Release 1.2 (``runs/release_1_2.rst``) built it
+from them without the extra uncertainty: both levels passed sign-off, and the flat sessions, now on sign-off's
+library and references, passed in every mode and corner with the same worst hold endpoint as the top's sign-off
+(+0.008 ns at fast in ``shift``). The views of slow and typical were written and checked against their own models
+but not compared with flat timing, and neither were the setup arcs.

@@ -97,6 +97,7 @@ Murphi models need the Debian package `rumur`.
 | `make LEVEL-STAGE` | One flow stage of `ulf_group` or `cesena_ulf` (synth, floorplan, gp, place, cts, route, final, eco, views) |
 | `make signoff` | Both levels from a clean checkout to their final databases, `signoff` on each in order (recording `runs/signoff.csv`), the own checks and the generated timing documents |
 | `make checks` | The own checks: four-state reset simulation, scan shift, flat timing, clock report, TopMetal2 spacing, utilization |
+| `make checks-selftest` | Each own check run on a bad input, to see it fail |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff`, each checked against its database |
 
 The flow's last stage, `eco`, is a scripted timing ECO on the routed database: it extracts the layout with
