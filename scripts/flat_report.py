@@ -206,7 +206,24 @@ def main():
         ["Partition parasitics", f"``{relative(inputs['group_spef'])}`` (slow), "
                                  f"``{relative(fast['group_spef'])}`` (fast)"],
         ["Constraints", "``constraints/cesena_ulf_<mode>.sdc`` and the files that it sources"],
+        ["Cells", "the platform's standard-cell Liberty of the corner, the one that sign-off reads, and the "
+                  "kit's SRAM Liberty"],
     ])
+
+    # Reference registers of the port budgets
+    references = record.get("references") or []
+    if references:
+        lines += paragraph(
+            "The die's port budgets count from the clock arrival at a reference register. The sessions take the "
+            "register that the top's sign-off chose in the same mode and corner, since the partitions' registers "
+            "would move the mean arrival of the flat design.")
+        lines += table(["Mode", "Corner", "``clk_word`` reference", "``clk_sc`` reference"],
+                       [[entry["mode"], entry["corner"], f"``{entry['clk_word']}``",
+                         f"``{entry['clk_sc']}``" if entry.get("clk_sc") else "none in this mode"]
+                        for entry in references])
+    else:
+        lines += paragraph("The port budgets count from ``at_mean_arrival`` of the flat design, since the inputs are "
+                           "not the sign-off layouts.")
 
     args.out.write_text("\n".join(lines).rstrip() + "\n")
     say(f"wrote {relative(args.out)} from {len(sessions)} sessions")
