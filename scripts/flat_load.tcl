@@ -16,14 +16,10 @@ puts "flat: mode $mode, corner $corner"
 
 # Take the cells from the flow's platform copy, which sign-off and the partition views read, since the kit's own copy
 # is a later revision with other delays
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set corner_libs [dict create \
-  slow [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
-  fast [list $platform/sg13g2_stdcell_fast_1p32V_m40C.lib $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+source $root/flow/common/corner_libs.tcl
 
 # Cells and SRAMs of the corner, then the partition's netlist under the top's
-foreach lib [dict get $corner_libs $corner] {
+foreach lib [ulf_corner_libs $corner] {
   read_liberty [flat_file $lib]
   puts "flat: read $lib"
 }

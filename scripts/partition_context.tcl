@@ -1,19 +1,11 @@
 # Clock and input transitions at the partition pins of the routed top
 
 set corner $::env(ULF_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set views $::env(ULF_GROUP_VIEWS)
-set corner_libs [dict create \
-  slow [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $views/ulf_group_slow.lib] \
-  typ [list $cells/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib $views/ulf_group_typ.lib] \
-  fast [list $cells/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $views/ulf_group_fast.lib]]
+source $::env(ULF_ROOT)/flow/common/corner_libs.tcl
 
 # Load one corner, the routed top and its parasitics
-foreach lib [dict get $corner_libs $corner] {
+foreach lib [list {*}[ulf_corner_libs $corner] $views/ulf_group_$corner.lib] {
   read_liberty $lib
 }
 read_db $::env(ULF_ODB)

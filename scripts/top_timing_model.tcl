@@ -1,22 +1,16 @@
 # Timing model of the top at one corner
 
 # Pick the corner's libraries, the cells from the flow's platform as sign-off reads them
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram RM_IHPSG13_2P_256x32_c2_bm_bist
-set corner_libs [dict create \
-  slow [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib $kit/${sram}_slow_1p08V_125C.lib] \
-  typ [list $cells/sg13g2_stdcell_typ_1p20V_25C.lib $kit/${sram}_typ_1p20V_25C.lib] \
-  fast [list $cells/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/${sram}_fast_1p32V_m55C.lib]]
-if {![dict exists $corner_libs $view]} {
-  utl::error FLW 985 "ULF_VIEW is $view, not one of lef [dict keys $corner_libs]."
+source [file join [file dirname [file dirname [info script]]] flow common corner_libs.tcl]
+if {$view ni {slow typ fast}} {
+  utl::error FLW 985 "ULF_VIEW is $view, not one of lef slow typ fast."
 }
 set group_lib [input_file [setting ULF_GROUP_VIEWS $root/build/flow/ulf_group/views]/ulf_group_$view.lib]
 set sdc_file [input_file [setting ULF_SDC $results/6_final.sdc]]
 set spef_file [input_file [setting ULF_SPEF $results/6_final.spef]]
 
 # Load one corner alone, since a session with several corners gives every view the slow clock-to-output
-foreach lib [dict get $corner_libs $view] {
+foreach lib [ulf_corner_libs $view] {
   read_liberty [input_file $lib]
 }
 read_liberty $group_lib
