@@ -45,6 +45,8 @@ proc ulf_check_values {lines} {
       set related $name
     } elseif {[regexp {^\s*timing_type\s*:\s*(hold|setup)_rising;} $line -> kind]} {
       set side [expr {$kind eq "hold" ? "min" : "max"}]
+    } elseif {[regexp {^\s*timing_type\s*:\s*((setup|hold|recovery|removal)_\w+);} $line -> kind]} {
+      utl::error FLW 995 "Check arc $kind of $pin is not taken again with the derates."
     } elseif {[regexp {^\s*timing_type} $line]} {
       set side ""
     } elseif {$side ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> name template]} {
