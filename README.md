@@ -75,6 +75,9 @@ The whole design counts the partition four times.
   synchronizer in `shift` at fast. The ECO's hold repair does not treat removal checks.
 - The partition's views lump its `clk_word` net on the pin, so the top reads hold at the partitions' inputs up to
   about 0.06 ns worse than flat timing does (`runs/cesena_ulf_08_view_arcs.rst`).
+- Sign-off, the flow, the views and the flat sessions read the standard cells of the flow's platform (Liberty
+  revision 0.1.3). The kit's own copy (revision 0.1.4) reads hold about 0.035 ns worse at fast on the paths into
+  the partitions, and the flat sessions read it until release 1.1; no session of release 1.2 reads it.
 - The partition's data inputs are timed with `sg13g2_buf_4` drivers, which give faster transitions than the
   slowest pins receive from the top (up to 0.75 ns at slow), so only the flat sessions time those pins with their
   real transitions.
