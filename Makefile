@@ -42,10 +42,12 @@ COMMON_TCL := flow/common/floorplan_procs.tcl flow/common/scan_replace.tcl flow/
   flow/common/fastroute.tcl flow/common/tapcell.tcl flow/common/supply_connect.tcl
 inputs_synth = $(RTL) $(addprefix constraints/$(1)_,flow.sdc common.sdc word_budgets.sdc) flow/common/sram.mk flow/$(1)/config.mk:Synthesis \
   $(wildcard flow/$(1)/synth.tcl)
+# The partition's views, which the top's floorplan reads, named here since they do not exist yet when make starts
+GROUP_VIEWS := ulf_group.lef ulf_group_slow.lib ulf_group_typ.lib ulf_group_fast.lib
 inputs_floorplan = $(FLOW_WORK)/$(1)/floorplan/outline.mk $(FLOW_WORK)/$(1)/floorplan/footprint.tcl $(COMMON_TCL) \
   flow/$(1)/pdn.tcl flow/$(1)/config.mk:Floorplan \
   $(wildcard flow/$(1)/supply_pins.tcl) \
-  $(if $(filter cesena_ulf,$(1)),$(wildcard $(FLOW_WORK)/ulf_group/views/*))
+  $(if $(filter cesena_ulf,$(1)),$(addprefix $(FLOW_WORK)/ulf_group/views/,$(GROUP_VIEWS)))
 inputs_gp = flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl flow/common/share_ties.tcl \
   $(wildcard flow/$(1)/place_*.tcl) flow/$(1)/config.mk:Placement
 inputs_place = flow/$(1)/config.mk:Placement
@@ -104,12 +106,14 @@ endef
 # make its supplies supply pins, which the timing model writes as plain inputs
 # Write the views from a copy of the final constraints without input drivers and loads, since the model would count
 # the clock port's driver into every arc and the top adds its own, and without port delays, which the check arcs
-# replace
+# replace. Keep the drivers and loads apart, from which the views' transition limits are taken.
 define views_of
 	mkdir -p $(FLOW_WORK)/$(1)/views
 	cp $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.odb $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.odb
 	grep -v '^set_driving_cell\|^set_load\|^set_input_delay\|^set_output_delay' $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc \
 	  > $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.sdc
+	grep '^set_driving_cell\|^set_load' $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc \
+	  > $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views_context.sdc
 	cp $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.spef $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.spef
 	$(call orfs,$(1),views) FLOW_VARIANT=$(2) do-generate_abstract CORNERS=typ
 	for corner in slow typ fast; do \
@@ -180,7 +184,7 @@ before_views = eco
 
 # Rules of one stage of one level, which reruns when the hash of its inputs or the stage before it changes
 define stage_rules
-$(call stamps,$(1))/$(2).hash: FORCE
+$(call stamps,$(1))/$(2).hash: FORCE $(if $(and $(filter cesena_ulf,$(1)),$(filter floorplan,$(2))),$(call stamps,ulf_group)/views.done)
 	$(call prepare_$(2),$(1))
 	@$(PYTHON) flow/stage_hash.py $$@ $(call inputs_$(2),$(1))
 

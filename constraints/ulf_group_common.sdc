@@ -18,12 +18,14 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Input transitions
-# Load each data input with 0.30 pF of top wire behind its driver, which gives 0.40, 0.24 and 0.16 ns at the pin at
-# slow, typical and fast, the budget that the partition's views hold the top to. The hold analysis keeps the bare
-# driver, the faster case.
+# Load each data input with 0.30 pF of top wire behind its driver, which gives 0.48 ns rising and 0.39 ns falling at
+# slow (0.20 and 0.16 ns at fast) at a pin with no net of its own, and more where the pin's net is long. The views
+# hold the top to 95% of the smaller of the two at each pin (flow/ulf_group/config.mk). The hold analysis keeps the
+# bare driver, the faster case.
 set_load -max 0.30 [all_inputs -no_clocks]
-# Load clk_word with 0.18 pF, which gives 0.25, 0.15 and 0.10 ns at the pin, 26% to 43% above the transitions that
-# the top delivered at its four clk_word pins
+# Load clk_word with 0.18 pF, which gives 0.26 ns falling (0.32 ns rising) at slow and 0.11 ns at fast at the pin,
+# above the 0.17 ns at slow that the top delivered at its four clk_word pins in release 1.2 and the 0.04 ns of release
+# 1.3
 set_load 0.18 [get_ports clk_word]
 
 # Port groups

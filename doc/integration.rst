@@ -115,7 +115,7 @@ What a partition assumes of its parent
 --------------------------------------
 
 ``ulf_group`` is signed off alone, with constraints that stand for the top around it. The top must keep to them.
-The partition's views carry the input transitions as ``max_transition`` on their pins, so the top's repair and its
+The partition's views carry each input's transition limit as ``max_transition`` on its pin, so the top's ECO and its
 sign-off hold it to them, and ``scripts/partition_context.tcl`` measures the rest on the routed top.
 
 .. list-table::
@@ -125,15 +125,20 @@ sign-off hold it to them, and ``scripts/partition_context.tcl`` measures the res
      - Partition constraint
      - Measured on the routed top (release 1.3, commit ``f5b3268``)
    * - Clock transition at ``clk_word``
-     - ``sg13g2_buf_4`` into 0.18 pF: 0.25, 0.15 and 0.10 ns at slow, typical and fast, the views' limit
+     - ``sg13g2_buf_4`` into 0.18 pF: 0.26, 0.16 and 0.11 ns falling at slow, typical and fast; the views' limit is
+       95% of that (0.250, 0.153 and 0.105 ns)
      - an ``sg13g2_buf_8`` beside each pin, which now drives only the partition's pin buffer: 0.039 to 0.042 ns at slow, 0.025 to 0.028 ns at typical, 0.017 to 0.019 ns at fast
    * - Clock arrival at the four ``clk_word`` pins
      - port budgets count from the partition's own mean register arrival
      - 1.733 to 2.019 ns at slow, 1.170 to 1.326 ns at typical, 0.825 to 0.925 ns at fast
    * - Transition at the other inputs
-     - ``sg13g2_buf_4`` into 0.30 pF for setup (0.40, 0.24 and 0.16 ns), the bare driver for hold; the views' limit
-       is 0.39, 0.24 and 0.16 ns
-     - median 0.060 ns at slow, 99% of the pins under 0.208 ns, worst 0.233 ns (``u_group3/cfg_low_priority[10]``); at fast the worst is 0.169 ns (``u_group1/mbist_sram_en``), over its limit (see the README)
+     - ``sg13g2_buf_4`` into 0.30 pF and the pin's own net for setup (at least 0.48 ns rising and 0.39 ns falling
+       at slow, 0.20 and 0.16 ns at fast), the bare driver for hold. Each pin's limit in the views is 95% of the
+       smaller of its two transitions at that corner: 0.374 to 0.880 ns at slow, 0.227 to 0.535 ns at typical and
+       0.155 to 0.354 ns at fast on release 1.3's partition
+     - median 0.060 ns at slow, 99% of the pins under 0.208 ns, worst 0.233 ns (``u_group3/cfg_low_priority[10]``);
+       at fast the worst is 0.169 ns (``u_group1/mbist_sram_en``), which broke the single limit of 0.16 ns that the
+       views of release 1.3 gave every input, and is 86% of that pin's own limit of 0.195 ns
    * - Minimum input delays
      - -0.03 ns at the channel inputs, 0.0 ns elsewhere
      - earliest launch at fast 0.065 ns after the partition's reference register at the channel inputs and 0.019 ns at the registered inputs (release 1.2)
@@ -141,8 +146,11 @@ sign-off hold it to them, and ``scripts/partition_context.tcl`` measures the res
      - from the partition's mean clock arrival
      - the top's registers on these paths are clocked within the port-skew limit of the mean
 
-The budget of 0.40 ns at slow lies well above the median pin (0.06 ns) and below the 0.57 ns that 99% of the pins
-saw in release 1.2, before the top was held to it. The load that gives it also delays the partition's first gate
+The budget of at least 0.37 ns at slow lies well above the median pin (0.06 ns) and below the 0.57 ns that 99% of
+the pins saw in release 1.2, before the top was held to it. The 5% below the partition's own transitions covers
+sign-off's fast extraction, which gave the inputs up to 3.6% less transition than the flow's, from which the views
+are written. The top's ECO buffers every partition input whose transition passes 60% of its limit at slow or at
+fast (``flow/cesena_ulf/partition_pins.tcl``). The load that gives it also delays the partition's first gate
 behind each input, which is where the partition's worst setup paths now start (+0.625 ns in release 1.3, against
 +0.926 ns with the bare driver). The ``clk_word`` load gives 26% to 43% more transition than the top delivered at
 its four clock pins in release 1.2, with the pin loaded by the whole clock net.
@@ -158,8 +166,10 @@ common-path credit. The test inputs could take 0.05 ns, but no minimum input del
 
 A buffer beside the ``clk_word`` pin drives the partition's whole clock, so the views no longer lump the clock net
 (0.19 pF in release 1.2) on the pin. Their check arcs carry the OCV derates, which ``write_timing_model`` leaves
-out, and are written with the ``clk_word`` transition that the top delivered in release 1.0 (0.168, 0.114 and
-0.078 ns at slow, typical and fast; ``runs/cesena_ulf_08_view_arcs.rst``).
+out, and are written with the ``clk_word`` transition that the top delivers at its fastest partition pin in release
+1.3 (0.039, 0.025 and 0.017 ns at slow, typical and fast), since a faster clock gives earlier outputs, the case of
+hold at the top. Release 1.0's transitions (0.168, 0.114 and 0.078 ns; ``runs/cesena_ulf_08_view_arcs.rst``) put
+the outputs 23 ps later at fast.
 
 The abstract's pins carry antenna areas: the gate area of the cells behind each input, with any diode inside, and
 the driver's diffusion at each output. The top's antenna check and repair see the partition's inputs through them.

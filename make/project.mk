@@ -112,6 +112,9 @@ checks-selftest:
 	  RUN_LOG_NAME_STEM=7_view_selftest CORNERS=fast ULF_VIEW_CORNER=fast \
 	  ULF_VIEW_SELFTEST_MODEL=$(FLOW_WORK)/ulf_group/results/ihp-sg13g2/ulf_group/eco/ulf_group_slow_stock.lib \
 	  | grep "FLW-0993.*differ from the model's arcs"
+	$(call orfs,ulf_group,views) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/write_view.tcl \
+	  RUN_LOG_NAME_STEM=7_view_selftest_limits CORNERS=fast ULF_VIEW_CORNER=fast ULF_VIEW_SELFTEST_LIMITS=mbist_sram_en \
+	  | grep "FLW-0996.*Input mbist_sram_en of the model has no transition limit"
 	$(MAKE) --no-print-directory check-floorplan-fails
 
 # Both levels from a clean checkout to their final databases, the sign-off tool on each in order, then the own checks

@@ -1,18 +1,50 @@
 # Partition input transitions at the top
 
-# Drive each partition input whose transition at slow passes 60% of the partition's own limit from an sg13g2_buf_16
-# beside the pin. The fast limit is 41% of the slow one, and one pin under 80% of the slow limit read 0.169 ns at
-# fast, over its 0.16 ns. The repair of the flow and of the ECO, in sessions of two corners, does not act on the
-# views' pin limits, and a pin whose net the partition leaves unbuffered (a mode input under case analysis) has a
-# large capacitance.
+# Transition limit of each input pin of a partition view
+proc ulf_view_limits {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set limits [dict create]
+  foreach {match pin limit} [regexp -all -inline \
+    {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*input\s*;\s*max_transition\s*:\s*([0-9.]+)\s*;} $text] {
+    dict set limits $pin $limit
+  }
+  if {[dict size $limits] == 0} {
+    utl::error FLW 955 "No input transition limit in $path."
+  }
+  return $limits
+}
+
+# Worst transition at a pin over its edges in one corner of the session
+proc ulf_corner_slew {pin corner} {
+  set scene [sta::find_scene $corner]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list $scene] max 0 6]
+      if {![string is double -strict $slew]} {
+        utl::error FLW 954 "No $corner transition at [get_full_name $pin] ($slew)."
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# Drive each partition input whose transition at slow or at fast passes 60% of the pin's own limit in the
+# partition's view of that corner from an sg13g2_buf_16 beside the pin. A long top wire into a pin keeps much of its
+# transition at fast, where the limit is 41% of the slow one: one pin at 72% of its slow limit passed its fast limit
+# (release 1.3). The repair of the flow and of the ECO, in sessions of two corners, does not act on the views' pin
+# limits, and a pin whose net the partition leaves unbuffered (a mode input under case analysis) has a large
+# capacitance.
 proc ulf_sharpen_partition_inputs {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set stream [open $::env(ULF_GROUP_LIB_SLOW)]
-  set view_text [read $stream]
-  close $stream
-  if {![regexp {direction : input;\s*max_transition : ([0-9.]+);\s*capacitance} $view_text -> input_limit]} {
-    utl::error FLW 955 "No input transition limit in $::env(ULF_GROUP_LIB_SLOW)."
+  set views [file dirname $::env(ULF_GROUP_LIB_SLOW)]
+  set limits [dict create]
+  foreach corner {slow fast} {
+    dict set limits $corner [ulf_view_limits $views/ulf_group_$corner.lib]
   }
   set step [expr {round(4.0 * $units)}]
   set sharpened 0
@@ -27,7 +59,14 @@ proc ulf_sharpen_partition_inputs {} {
         continue
       }
       set pin [sta::find_pin [$inst getName]/$port]
-      if {[get_property $pin slew_max] <= 0.6 * $input_limit} {
+      set ratio 0.0
+      foreach corner {slow fast} {
+        if {![dict exists $limits $corner $port]} {
+          utl::error FLW 953 "The $corner view gives $port no transition limit."
+        }
+        set ratio [expr {max($ratio, [ulf_corner_slew $pin $corner] / [dict get $limits $corner $port])}]
+      }
+      if {$ratio <= 0.6} {
         continue
       }
 
@@ -46,5 +85,5 @@ proc ulf_sharpen_partition_inputs {} {
       incr sharpened
     }
   }
-  puts [format "eco: %d partition inputs over %.3f ns given a buffer beside the pin" $sharpened [expr {0.6 * $input_limit}]]
+  puts "eco: $sharpened partition inputs over 60% of their transition limit at slow or fast given a buffer beside the pin"
 }

@@ -135,27 +135,58 @@ proc ulf_derate_checks {text} {
   return [join $lines "\n"]
 }
 
-# Give every input pin of a model the transition limit that the level's own constraints assume there
-proc ulf_input_limits {text clock_pin clock_limit data_limit} {
+# Transition limit of each input of the level at this corner: the smaller of the rising and falling transitions
+# that the level's own constraints give at the pin, from their driving cell and load and the pin's own net, scaled
+# down by the given factor and rounded down to 1 ps. The session must hold those drivers and loads.
+proc ulf_pin_limits {scale} {
+  set limits [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set pin [sta::find_pin $name]
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall] || min($rise, $fall) <= 0.0} {
+      utl::error FLW 997 "Input $name has no transition from its driving cell ($rise, $fall)."
+    }
+    dict set limits $name [format %.3f [expr {floor(1000.0 * $scale * min($rise, $fall)) / 1000.0}]]
+  }
+  return $limits
+}
+
+# Give every input pin of a model its transition limit from a dictionary of pin and limit, except the supplies, which
+# the model writes as plain inputs
+proc ulf_input_limits {text limits supplies} {
   set limited ""
   set count 0
-  set clocks 0
   set start 0
   set pattern {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*input\s*;}
+  set lowest ""
+  set highest ""
   while {[regexp -indices -start $start $pattern $text match name]} {
     set pin [string range $text {*}$name]
-    set limit [expr {$pin eq $clock_pin ? $clock_limit : $data_limit}]
-    if {$pin eq $clock_pin} {
-      incr clocks
+    if {$pin in $supplies} {
+      append limited [string range $text $start [lindex $match 1]]
+      set start [expr {[lindex $match 1] + 1}]
+      continue
     }
+    if {![dict exists $limits $pin]} {
+      utl::error FLW 996 "Input $pin of the model has no transition limit."
+    }
+    set limit [dict get $limits $pin]
     append limited [string range $text $start [lindex $match 1]] "\n      max_transition : $limit;"
     set start [expr {[lindex $match 1] + 1}]
     incr count
+    if {$lowest eq "" || $limit < [lindex $lowest 0]} {
+      set lowest [list $limit $pin]
+    }
+    if {$highest eq "" || $limit > [lindex $highest 0]} {
+      set highest [list $limit $pin]
+    }
   }
   append limited [string range $text $start end]
-  if {$count == 0 || $clocks != 1} {
-    utl::error FLW 996 "The model has $count input pins and $clocks named $clock_pin."
+  if {$count != [dict size $limits]} {
+    utl::error FLW 998 "The model has $count input pins and the level [dict size $limits] inputs."
   }
-  puts "views: transition limit $data_limit ns on [expr {$count - 1}] inputs, $clock_limit ns on $clock_pin"
+  puts "views: transition limits on $count inputs, from [join $lowest { ns at }] to [join $highest { ns at }]"
   return $limited
 }

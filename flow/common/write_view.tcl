@@ -26,8 +26,19 @@ set stream [open $stock]
 set text [read $stream]
 close $stream
 set text [ulf_derate_checks $text]
-set text [ulf_input_limits $text clk_word [dict get $::env(ULF_VIEW_CLOCK_LIMITS) $corner] \
-  [dict get $::env(ULF_VIEW_INPUT_LIMITS) $corner]]
+
+# Give each input the transition that the level's own constraints give at it, from their drivers and loads, which the
+# model was written without
+# Read the parasitics again after them, since a port load set once the session has timed the design drops the port
+# net's wire capacitance from the late analysis (0.08 pF at mbist_sram_en)
+read_sdc $::env(RESULTS_DIR)/6_views_context.sdc
+read_spef $::env(RESULTS_DIR)/6_views.spef
+set limits [ulf_pin_limits $::env(ULF_VIEW_LIMIT_SCALE)]
+if {[info exists ::env(ULF_VIEW_SELFTEST_LIMITS)]} {
+  set limits [dict remove $limits $::env(ULF_VIEW_SELFTEST_LIMITS)]
+  puts "views: selftest, no limit for $::env(ULF_VIEW_SELFTEST_LIMITS)"
+}
+set text [ulf_input_limits $text $limits {VDD VSS}]
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 set stream [open $view w]
 puts -nonewline $stream $text

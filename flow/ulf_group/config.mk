@@ -69,13 +69,16 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Views
 export ABSTRACT_SOURCE ?= 6_views
-# Clock transition at the clk_word pins of the routed top, the middle of the four pins (0.163 to 0.173 ns at slow,
-# 0.111 to 0.117 at typical, 0.075 to 0.082 at fast, scripts/partition_context.tcl on the release 1.0 layout)
-export ULF_VIEW_CLOCK_TRANSITIONS = slow 0.168 typ 0.114 fast 0.078
-# Transition limits at the input pins, in ns, those that the partition's constraints give there: sg13g2_buf_4 into
-# 0.18 pF at clk_word and into 0.30 pF at the data inputs
-export ULF_VIEW_CLOCK_LIMITS = slow 0.25 typ 0.15 fast 0.10
-export ULF_VIEW_INPUT_LIMITS = slow 0.39 typ 0.24 fast 0.16
+# Clock transition at the clk_word pins of the routed top, where an sg13g2_buf_8 beside each pin drives only the
+# partition's pin buffer: the fastest of the four pins (0.039 to 0.042 ns at slow, 0.025 to 0.028 at typical, 0.017
+# to 0.019 at fast, scripts/partition_context.tcl on release 1.3), since a faster clock gives earlier outputs, the
+# case of hold at the top. The 0.078 ns at fast that release 1.0's pins gave put the outputs 23 ps later.
+export ULF_VIEW_CLOCK_TRANSITIONS = slow 0.039 typ 0.025 fast 0.017
+# Transition limit at each input pin: the smaller of the rising and falling transitions that the partition's own
+# constraints give there (sg13g2_buf_4 into 0.18 pF at clk_word and 0.30 pF at the data inputs, with the pin's own
+# net), times 0.95, since sign-off's fast extraction gave transitions at the inputs up to 3.6% below the flow's, from
+# which the views are written (release 1.3)
+export ULF_VIEW_LIMIT_SCALE = 0.95
 
 # ECO
 # Leave 0.04 ns of hold. The margin was set while the flat sessions read a later revision of the cell library than
