@@ -25,13 +25,17 @@ def section(path, name):
 def main():
     stamp = sys.argv[1]
     digest = hashlib.sha256()
-    for item in sorted(sys.argv[2:]):
+    # Name each input relative to the checkout, so that a build folder moved with another checkout stays valid
+    items = []
+    for item in sys.argv[2:]:
         path, _, name = item.partition(":")
+        items.append((os.path.relpath(path) + (":" + name if name else ""), path, name))
+    for key, path, name in sorted(items):
         if not os.path.isfile(path):
             print(f"stage_hash: missing input {path}", file=sys.stderr)
             return 1
         data = section(path, name) if name else open(path, "rb").read()
-        digest.update(item.encode() + b"\0" + hashlib.sha256(data).digest())
+        digest.update(key.encode() + b"\0" + hashlib.sha256(data).digest())
     text = digest.hexdigest() + "\n"
 
     # Rewrite the stamp only when the inputs changed, so that make sees a new date only then

@@ -9,6 +9,23 @@ proc flat_file {path} {
   return $path
 }
 
+# Port groups and clock ports, as a level's shared constraints name them, as {groups clocks}, where each group is a
+# dictionary entry of its name and port patterns. Calls fail with a message where the file names no group or no clock.
+proc port_groups {path fail} {
+  set in [open [flat_file $path]]
+  set text [read $in]
+  close $in
+  set groups {}
+  foreach {match name listed single} [regexp -all -inline {\nset (\w+) \[get_ports (?:\{([^\}]*)\}|([^\s\{\]]+))\]} $text] {
+    dict set groups $name [string trim "$listed $single"]
+  }
+  set clocks [lmap {match name} [regexp -all -inline {create_clock [^\n]*\[get_ports (\w+)\]} $text] {set name}]
+  if {![dict size $groups] || ![llength $clocks]} {
+    $fail "no port groups or clock ports in $path"
+  }
+  return [list $groups $clocks]
+}
+
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set root [file dirname [file dirname [file normalize [info script]]]]

@@ -159,20 +159,6 @@ set hold_failing [sta::endpoint_violation_count min]
 puts [format "flat: RESULT %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f endpoints %d setup_failing %d hold_failing %d unannotated %d" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $endpoints $setup_failing $hold_failing $unannotated]
 
-# Port groups and clock ports, as the level's shared constraints name them
-proc port_groups {path} {
-  set text [read_text $path]
-  set groups {}
-  foreach {match name listed single} [regexp -all -inline {\nset (\w+) \[get_ports (?:\{([^\}]*)\}|([^\s\{\]]+))\]} $text] {
-    dict set groups $name [string trim "$listed $single"]
-  }
-  if {![dict size $groups]} {
-    flat_fail "no port groups in $path"
-  }
-  set clocks [regexp -all -inline {create_clock [^\n]*\[get_ports (\w+)\]} $text]
-  return [list $groups [lmap {match name} $clocks {set name}]]
-}
-
 # Check that every port is in exactly one group or is a clock
 proc check_cover {level names members clocks} {
   foreach name $names {
@@ -188,7 +174,7 @@ proc check_cover {level names members clocks} {
 
 # Resolve the partition's groups to the pins of its four instances
 set instances {u_group0 u_group1 u_group2 u_group3}
-lassign [port_groups $root/constraints/ulf_group_common.sdc] group_patterns group_clocks
+lassign [port_groups $root/constraints/ulf_group_common.sdc flat_fail] group_patterns group_clocks
 set partition_ports {}
 set partition_groups {}
 set members {}
@@ -222,7 +208,7 @@ check_cover ulf_group $names $members $group_clocks
 puts "flat: [dict size $partition_groups] partition port groups cover [llength $members] ports of each instance"
 
 # Resolve the top's groups to its ports
-lassign [port_groups $root/constraints/cesena_ulf_common.sdc] top_patterns top_clocks
+lassign [port_groups $root/constraints/cesena_ulf_common.sdc flat_fail] top_patterns top_clocks
 set top_groups {}
 set members {}
 foreach {group patterns} $top_patterns {

@@ -110,17 +110,7 @@ puts "launch: [dict size $budgets] partition ports with a -min input delay, refe
 puts "launch: [dict size $port_slacks] partition ports start the worst hold or removal path of some endpoint"
 
 # Port groups of the partition
-set in [open [flat_file $root/constraints/ulf_group_common.sdc]]
-set text [read $in]
-close $in
-set groups {}
-foreach {match name listed single} [regexp -all -inline {\nset (\w+) \[get_ports (?:\{([^\}]*)\}|([^\s\{\]]+))\]} $text] {
-  dict set groups $name [string trim "$listed $single"]
-}
-set clocks [lmap {match name} [regexp -all -inline {create_clock [^\n]*\[get_ports (\w+)\]} $text] {set name}]
-if {![dict size $groups] || ![llength $clocks]} {
-  launch_fail "no port groups or clock ports in ulf_group_common.sdc"
-}
+lassign [port_groups $root/constraints/ulf_group_common.sdc launch_fail] groups clocks
 
 # Keep the input groups and check that they cover every data input once
 set instances {u_group0 u_group1 u_group2 u_group3}
