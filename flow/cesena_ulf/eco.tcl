@@ -2,6 +2,7 @@
 
 source $::env(ULF_ROOT)/flow/common/eco_procs.tcl
 source $::env(ULF_ROOT)/flow/cesena_ulf/partition_pins.tcl
+source $::env(ULF_ROOT)/flow/cesena_ulf/clock_pins.tcl
 
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set views [file dirname $::env(ULF_GROUP_LIB_SLOW)]
@@ -96,17 +97,8 @@ dict for {name sinks} $leaves {
 }
 puts "eco: $delayed leaf buffers delayed"
 
-# Drive each register clock pin whose slew passes 0.2 ns at the slow corner from a buffer of its own beside it
-set driven 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property $pin slew_max] > 0.2 && [get_property [get_cells -of_objects $pin] ref_name] ni [list $sram ulf_group]} {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 -buffer_name eco_clock_slew -net_name eco_clock_sharpened \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-    incr driven
-  }
-}
-puts "eco: $driven register clock pins given a buffer of their own for slew"
+# Drive each register clock pin whose transition is near the sign-off limit from a buffer of its own
+ulf_sharpen_clock_pins [list $sram ulf_group]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $::env(ULF_ECO_HOLD_MARGIN)
 ulf_legalize $state

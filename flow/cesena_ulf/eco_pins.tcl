@@ -1,7 +1,8 @@
-# Partition input transitions on the first round's routing
+# Partition input and register clock transitions on the first round's routing
 
 source $::env(ULF_ROOT)/flow/common/eco_procs.tcl
 source $::env(ULF_ROOT)/flow/cesena_ulf/partition_pins.tcl
+source $::env(ULF_ROOT)/flow/cesena_ulf/clock_pins.tcl
 
 set views [file dirname $::env(ULF_GROUP_LIB_SLOW)]
 ulf_eco_load $::env(ULF_ECO_DIR)/$::env(ULF_ECO_INPUT).odb $::env(ULF_FLOW_SDC) [list $views/ulf_group_slow.lib] \
@@ -10,9 +11,10 @@ set state_file [ulf_state_file]
 ulf_save_state $state_file
 set state [ulf_load_state $state_file]
 
-# Check the partition inputs again on the parasitics of the first round's routing, since the nets that the first
-# round made had no parasitics when it checked them
+# Check the partition inputs and the register clock pins again on the parasitics of the first round's routing,
+# since the nets that the first round made or routed again had no parasitics when it checked them
 remove_fillers
 ulf_sharpen_partition_inputs
+ulf_sharpen_clock_pins [list RM_IHPSG13_2P_256x32_c2_bm_bist ulf_group]
 ulf_legalize $state
 write_db $::env(ULF_ECO_DIR)/$::env(ULF_ECO_OUTPUT).odb
