@@ -123,25 +123,28 @@ sign-off hold it to them, and ``scripts/partition_context.tcl`` measures the res
 
    * - Item
      - Partition constraint
-     - Measured on the routed top (release 1.3, commit ``f5b3268``)
+     - Measured on the routed top (release 1.4, commit ``4db2478``)
    * - Clock transition at ``clk_word``
      - ``sg13g2_buf_4`` into 0.18 pF: 0.26, 0.16 and 0.11 ns falling at slow, typical and fast; the views' limit is
        95% of that (0.250, 0.153 and 0.105 ns)
-     - an ``sg13g2_buf_8`` beside each pin, which now drives only the partition's pin buffer: 0.039 to 0.042 ns at slow, 0.025 to 0.028 ns at typical, 0.017 to 0.019 ns at fast
+     - an ``sg13g2_buf_8`` beside each pin, which drives only the partition's pin buffer: 0.039 to 0.043 ns at
+       slow, 0.025 to 0.028 ns at typical, 0.017 to 0.020 ns at fast
    * - Clock arrival at the four ``clk_word`` pins
      - port budgets count from the partition's own mean register arrival
-     - 1.733 to 2.019 ns at slow, 1.170 to 1.326 ns at typical, 0.825 to 0.925 ns at fast
+     - 1.687 to 1.912 ns at slow, 1.099 to 1.247 ns at typical, 0.759 to 0.869 ns at fast
    * - Transition at the other inputs
      - ``sg13g2_buf_4`` into 0.30 pF and the pin's own net for setup (at least 0.48 ns rising and 0.39 ns falling
        at slow, 0.20 and 0.16 ns at fast), the bare driver for hold. Each pin's limit in the views is 95% of the
        smaller of its two transitions at that corner: 0.374 to 0.880 ns at slow, 0.227 to 0.535 ns at typical and
-       0.155 to 0.354 ns at fast on release 1.3's partition
-     - median 0.060 ns at slow, 99% of the pins under 0.208 ns, worst 0.233 ns (``u_group3/cfg_low_priority[10]``);
-       at fast the worst is 0.169 ns (``u_group1/mbist_sram_en``), which broke the single limit of 0.16 ns that the
-       views of release 1.3 gave every input, and is 86% of that pin's own limit of 0.195 ns
+       0.155 to 0.354 ns at fast on the partition of releases 1.3 and 1.4
+     - median 0.060 ns at slow, 99% of the pins under 0.209 ns, worst 0.350 ns (``u_group0/mbist_en``, limit
+       0.880 ns); median 0.024 ns at fast, worst against its limit 0.089 of 0.157 ns (``u_group3/cfg_enable[3]``).
+       In release 1.3, ``u_group1/mbist_sram_en`` read 0.169 ns at fast, over the single limit of 0.16 ns that its
+       views gave every input and 86% of the pin's own limit of 0.195 ns
    * - Minimum input delays
      - -0.03 ns at the channel inputs, 0.0 ns elsewhere
-     - earliest launch at fast 0.065 ns after the partition's reference register at the channel inputs and 0.019 ns at the registered inputs (release 1.2)
+     - earliest launch at fast 0.090 ns after the partition's reference register at the channel inputs and 0.086 ns
+       at the registered inputs (``make port-launch``)
    * - Input and output budgets
      - from the partition's mean clock arrival
      - the top's registers on these paths are clocked within the port-skew limit of the mean

@@ -201,3 +201,12 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - 0
      - 0 router, 0 deck
      - 401,097 (partition), 408,959 (top)
+   * - :doc:`release_1_4`
+     - both levels
+     - release 1.4, sign-off of both levels; a second build of its top with another clock tree
+     - +0.625 (partition), +0.553 (top)
+     - 0.000
+     - +0.041 (partition), +0.051 (top)
+     - 0
+     - 0 router, 0 deck
+     - 401,097 (partition), 409,383 (top)
