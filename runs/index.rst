@@ -210,3 +210,12 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - 0
      - 0 router, 0 deck
      - 401,097 (partition), 409,383 (top)
+   * - :doc:`release_1_5`
+     - both levels
+     - release 1.5, sign-off of both levels
+     - +0.625 (partition), +0.551 (top)
+     - 0.000
+     - +0.041 (partition), +0.051 (top)
+     - 0
+     - 0 router, 0 deck
+     - 401,097 (partition), 409,494 (top)

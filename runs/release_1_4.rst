@@ -395,6 +395,12 @@ copied from the release run, whose GDS dates differ; that is the experiment's do
 the pins at 0.15 ns at slow and checks them again in the ECO's second round. So release 1.4 is signed off, but its
 commit does not rebuild to a signed-off top in every environment.
 
+The second build's top ECO was then run again at ``c38ccb0`` on the same routed layout (the steps of make's ``eco``
+stage, by hand), with the partition's own sign-off run in that checkout. The ECO gave 9 register clock pins a buffer
+of their own, and its second round none; both levels are SIGNOFF PASS (29 and 30 passed), with the top's clock slew
+at typical 99.0 ps, setup +0.512 ns, hold +0.052 ns, port skew 0.358 ns and 20,783 placed cells; the flat sessions
+pass with setup +0.524 ns and hold +0.023 ns.
+
 Open at this release
 --------------------
 

@@ -6,19 +6,20 @@ frames at the top (`cesena_ulf`), interleaves the frames through SRAM and sends 
 8.8 Gb/s, with a word clock of 133.33 MHz. Every lane block also carries an 8-bit trigger field of its
 partition at a fixed latency of seven cycles. The design holds 15 two-port 256x32 SRAMs.
 
-<img src="runs/images/release_1_4_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
+<img src="runs/images/release_1_5_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
 
-**Release 1.4 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for
+**Release 1.5 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for
 the top `cesena_ulf`, and `signoff/pending` is empty.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is release 1.3's design, with the partition's views giving each input its own transition limit and
-the partition's clock as the top now delivers it, and the top's ECO checking the partition inputs at slow and at
-fast. It changes no function, outline or target. Its figures come from one uninterrupted run of
-`make -k -j2 signoff` and then `make handoff` at commit `4db2478`, from a clean checkout with an empty build folder,
-recorded in `runs/release_1_4.rst`. Release 1.3 (`runs/release_1_3.rst`) recovered the cells and power below and set
-each level in its real context, but failed the top on one partition input's transition at fast.
+Release 1.5 is release 1.4 with the top's ECO bounding its register clock pins at 0.15 ns at slow in both rounds,
+after a second build of release 1.4's commit, with another clock tree, failed the top's clock slew limit at one pin.
+Release 1.4 gave the partition's views a transition limit for each input and the partition's clock as the top now
+delivers it, which closed release 1.3's failure at the top; release 1.3 recovered cells and power and set each level
+in its real context. No release after 1.2 changes function, outline or target. Release 1.5's figures come from one
+uninterrupted run of `make -k -j2 signoff` and then `make handoff` at commit `c38ccb0`, from a clean checkout with
+an empty build folder, recorded in `runs/release_1_5.rst`.
 
 ```
 SIGNOFF PASS ulf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -29,62 +30,67 @@ Releases:
 
 | Release | Run at commit | Tag, on commit | Record | Sign-off |
 |---|---|---|---|---|
-| 1.4 | `4db2478` | none | `runs/release_1_4.rst` | both levels PASS |
+| 1.5 | `c38ccb0` | none | `runs/release_1_5.rst` | both levels PASS |
+| 1.4 | `4db2478` | none | `runs/release_1_4.rst` | both levels PASS; a second build of its commit failed the top's clock slew at one pin |
 | 1.3 | `baa7b9a` to `f5b3268` | none | `runs/release_1_3.rst` | partition PASS, top FAIL on one partition input's transition at fast (0.1686 ns against 0.16) |
 | 1.2 | `d516b8d` | `v1.2`, `410915f` | `runs/release_1_2.rst` | both levels PASS |
 | 1.1 | `38b4032` | `v1.1`, `ecaa3c9` | `runs/release_1_1.rst` | both levels PASS, with views whose check arcs carry no OCV derates and 0.06 ns of extra hold uncertainty at the partitions' inputs in the top's ECO |
 | 1.0 | `102723a` | `v1.0`, `730d294` | `runs/release_1_0.rst` | partition PASS, top FAIL on hold at two scan data inputs (-0.041 ns) |
 
 A clone of the repository carries no tags. Each tag's commit adds the release record, the README and the run's
-generated documents to the run's commit. Release 1.4's record, README and generated documents follow its run
+generated documents to the run's commit. Release 1.5's record, README and generated documents follow its run
 commit on main.
 
 ## Targets and results
 
-Every layout figure below comes from the release 1.4 run.
+Every layout figure below comes from the release 1.5 run.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | Word clock, partition | 133.33 MHz (7.5 ns), slow and fast, every mode | setup +0.625 ns, hold +0.041 ns | signoff `slack` |
-| Word clock, top | as above | setup +0.553 ns, hold +0.051 ns | signoff `slack` |
-| Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.567 ns, hold +0.017 ns | `make checks`, `doc/flat_timing.rst` |
+| Word clock, top | as above | setup +0.551 ns, hold +0.051 ns | signoff `slack` |
+| Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.565 ns, hold +0.017 ns | `make checks`, `doc/flat_timing.rst` |
 | Sustained readout | 224 bits a cycle | 224.00 | signoff `bench`, `+test=workload` |
 | Trigger latency | at most 7 cycles, constant | 7 in every block | signoff `bench` |
 | Die outline | 3,080.72 um x 2,060.72 um within 0.1% | 3080.72 um x 2060.72 um | signoff `goals` |
 | Partition outline | 727.68 um x 1,417.50 um within 0.1% | 727.68 um x 1417.50 um | signoff `goals` |
 | Port skew of `clk_word` at the top | at most 0.5 ns (with macros) | 0.367 ns in func at slow (the same in mbist) | signoff `clocks` |
-| Clock slew at typical | at most 150 ps | partition 135.0 ps, top 131.3 ps | signoff `clocks` |
+| Clock slew at typical | at most 150 ps | partition 135.0 ps, top 97.4 ps | signoff `clocks` |
 | Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.064%, top 0.528% | signoff `ir` |
 | DRC and LVS | clean, no waiver | 0 and 0 markers, LVS pass | signoff `drc`, `lvs` |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | signoff `coverage` |
-| Power, sustained workload | reported | partition 40.6 mW, top 271.2 mW (typical) | signoff `power` |
+| Power, sustained workload | reported | partition 40.6 mW, top 271.3 mW (typical) | signoff `power` |
 
 ## Cells
 
 Cells at synthesis and as placed in the final databases (`scripts/cell_counts.py`, and by source
-`make cell-account`), releases 1.2, 1.3 and 1.4. Buffers include port buffers, fanout and slew repair, SRAM pin
+`make cell-account`), releases 1.2 to 1.5. Buffers include port buffers, fanout and slew repair, SRAM pin
 buffers, the clock tree and hold and delay cells. Antenna diodes, fill, decap and taps are not counted. The whole
 design counts the partition four times, against the roughly 74,000 cells that the requirements expect. The
-partition of release 1.4 is release 1.3's layout.
+partition of releases 1.4 and 1.5 is release 1.3's layout.
 
 | Level | Release | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Cells |
 |---|---|---|---|---|---|---|---|
 | `ulf_group` | 1.2 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 13,487 |
 | `ulf_group` | 1.2 | placed | 7,544 | 3,761 | 6,934 | 3,274 | 21,513 |
-| `ulf_group` | 1.3, 1.4 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 13,487 |
-| `ulf_group` | 1.3, 1.4 | placed | 7,544 | 3,761 | 6,973 | 762 | 19,040 |
+| `ulf_group` | 1.3 to 1.5 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 13,487 |
+| `ulf_group` | 1.3 to 1.5 | placed | 7,544 | 3,761 | 6,973 | 762 | 19,040 |
 | `cesena_ulf` | 1.2 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
 | `cesena_ulf` | 1.2 | placed | 4,479 | 3,282 | 8,703 | 3,169 | 19,633 |
 | `cesena_ulf` | 1.3 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
 | `cesena_ulf` | 1.3 | placed | 4,479 | 3,282 | 8,492 | 1,522 | 17,775 |
 | `cesena_ulf` | 1.4 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
 | `cesena_ulf` | 1.4 | placed | 4,479 | 3,282 | 8,524 | 1,520 | 17,805 |
+| `cesena_ulf` | 1.5 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
+| `cesena_ulf` | 1.5 | placed | 4,479 | 3,282 | 8,529 | 1,520 | 17,810 |
 | whole design | 1.2 | synthesis | | | | | 63,042 |
 | whole design | 1.2 | placed | | | | | 105,685 |
 | whole design | 1.3 | synthesis | | | | | 63,042 |
 | whole design | 1.3 | placed | | | | | 93,935 |
 | whole design | 1.4 | synthesis | | | | | 63,042 |
 | whole design | 1.4 | placed | | | | | 93,965 |
+| whole design | 1.5 | synthesis | | | | | 63,042 |
+| whole design | 1.5 | placed | | | | | 93,970 |
 
 Release 1.3 placed 93,935 cells against 105,685 in release 1.2. Shared tie cells took 11,695 of the 16,265 tie
 cells (the ties of SRAM pins stay beside their macros), and the top's hold buffers fell from 818 to 325 once the
@@ -93,7 +99,8 @@ scan chains follow the clock tree. The partition's hold buffers stayed at about 
 hold buffers appeared at global route, whose cause was not found. The top added about 250 buffers to meet the
 partitions' input transition limits. Release 1.4 places 30 more cells at the top: 61 more hold buffers, since
 the views now give the partitions' outputs as early as the top's clock makes them, and fewer fanout, slew and wire
-buffers on another clock tree. Flip-flops behind a clock gate: 86.8% in a partition, 38.0% at the top.
+buffers on another clock tree. Release 1.5 gives 4 more clock pins a buffer of their own and has 1 more hold
+buffer. Flip-flops behind a clock gate: 86.8% in a partition, 38.0% at the top.
 
 ## Power
 
@@ -103,28 +110,29 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 | Level | Release | Clock tree | Registers | Combinational | SRAMs | Partitions | Leakage | Total |
 |---|---|---|---|---|---|---|---|---|
 | `ulf_group` | 1.2 | 13.0 | 13.4 | 4.3 | 14.8 | 0.0 | 0.007 | 45.5 |
-| `ulf_group` | 1.3, 1.4 | 7.9 | 13.4 | 4.6 | 14.8 | 0.0 | 0.006 | 40.6 |
+| `ulf_group` | 1.3 to 1.5 | 7.9 | 13.4 | 4.6 | 14.8 | 0.0 | 0.006 | 40.6 |
 | `cesena_ulf` | 1.2 | 25.1 | 19.9 | 8.0 | 56.5 | 182.1 | 0.008 | 291.7 |
 | `cesena_ulf` | 1.3 | 24.6 | 20.0 | 7.4 | 56.5 | 162.5 | 0.007 | 271.0 |
 | `cesena_ulf` | 1.4 | 24.8 | 20.1 | 7.3 | 56.5 | 162.5 | 0.007 | 271.2 |
+| `cesena_ulf` | 1.5 | 24.8 | 20.2 | 7.3 | 56.5 | 162.5 | 0.007 | 271.3 |
 
 ## Known limits
 
 - The views hold the top to each partition input's own transition limit, 95% of what the partition's constraints
   give at that pin, and the top's ECO buffers an input that passes 60% of it at slow or at fast. The worst input at
-  fast reads 0.089 of its 0.157 ns in release 1.4. The typical corner is not checked in the ECO; sign-off checks it.
+  fast reads 0.089 of its 0.157 ns in release 1.5. The typical corner is not checked in the ECO; sign-off checks it.
 - The flat sessions read hold at +0.017 ns at fast, against +0.051 ns in the top's own sign-off through the views.
   The views were written with release 1.3's clock transition at the fastest partition pin; the rest of the gap was
   not taken apart.
 - A second build of release 1.4's commit, with a larger environment, gave the top another clock tree, and its
-  sign-off failed the clock slew limit at one pin (188 ps at typical, `runs/release_1_4.rst`). Commit `c38ccb0`,
-  after the release run, lowers the ECO's bound for a register clock pin of its own to 0.15 ns at slow and checks
-  it again in the ECO's second round, so from that commit on the top's ECO, and its figures, differ from release
-  1.4's run.
+  sign-off failed the clock slew limit at one pin (188 ps at typical, `runs/release_1_4.rst`). Release 1.5's ECO
+  bounds such pins at 0.15 ns at slow; the same layout with it is signed off (99.0 ps). No clean build of release
+  1.5's commit with a larger environment was made, so the spread of its figures rests on three top layouts: setup
+  +0.512 to +0.553 ns, hold +0.051 to +0.052 ns, port skew 0.358 to 0.367 ns (`runs/release_1_5.rst`).
 - The top's clock tree step orders some choices by memory address. The flow runs with address randomization off, so
   a rebuild from the same path repeats, but another checkout path or environment can give another top
   (`runs/cesena_ulf_09_repeatable_tree.rst`).
-- The whole design holds 93,965 cells as placed against the 74,000 that the requirements expect. What holds it
+- The whole design holds 93,970 cells as placed against the 74,000 that the requirements expect. What holds it
   above: the fanout limit of 8, which sign-off keeps on every net, so the mode and scan enables and the wide
   decoded nets need buffer trees (about 11,400 buffers from placement); one buffer at each switching port, which
   sign-off wants (4,300 with the 1,600 channel pins); the SRAM pin buffers (2,560); and the hold buffers at the
@@ -132,8 +140,8 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 - The partition's setup margin is +0.625 ns, against +0.926 ns in release 1.2, because each input now carries
   0.30 pF of top wire behind its driver; its worst paths start at inputs. Its clock slew at typical is 135.0 ps of
   150, against 70.3 ps with the `sg13g2_buf_16` tree.
-- The top's worst setup path in release 1.4 runs from the die's `scan_in[6]` to `u_group0/scan_in[2]` in func at
-  slow (+0.553 ns), a test input timed against its port budget. In release 1.3 the worst was the memory-test data
+- The top's worst setup path in release 1.5 runs from the die's `scan_in[6]` to `u_group0/scan_in[2]` in func at
+  slow (+0.551 ns), a test input timed against its port budget. In release 1.3 the worst was the memory-test data
   broadcast from `u_bist_collar.expected[0]` to the SRAMs' BIST data pins (+0.340 ns, 2.2 ns in release 1.2); why
   that tree came out slower there was not found.
 - The top's clock tree keeps `sg13g2_buf_16`; smaller buffers were not tried there, since its clock slew was 125 of
