@@ -122,13 +122,6 @@ proc path_json {end {direction ""}} {
   return [json_object $pairs]
 }
 
-proc read_text {path} {
-  set in [open [flat_file $path]]
-  set text [read $in]
-  close $in
-  return $text
-}
-
 # Worst paths of each group
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
