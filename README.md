@@ -145,7 +145,7 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   broadcast from `u_bist_collar.expected[0]` to the SRAMs' BIST data pins (+0.340 ns, 2.2 ns in release 1.2); why
   that tree came out slower there was not found.
 - The top's clock tree keeps `sg13g2_buf_16`; smaller buffers were not tried there, since its clock slew was 125 of
-  150 ps.
+  150 ps when that was decided (97.4 ps in release 1.5).
 - Sign-off, the flow, the views and the flat sessions read the platform's standard cells (Liberty 0.1.3). The
   kit's own copy (0.1.4) reads hold about 0.035 ns worse at fast on the paths into the partitions.
 
