@@ -59,7 +59,7 @@ inputs_eco = flow/common/eco_procs.tcl flow/common/eco_hold.tcl flow/common/eco_
   flow/$(1)/eco.tcl $(wildcard flow/$(1)/eco_pins.tcl flow/$(1)/partition_pins.tcl flow/$(1)/clock_pins.tcl) \
   $(wildcard constraints/$(1)_*.sdc) signoff/$(1).toml flow/$(1)/config.mk:ECO
 inputs_views = flow/$(1)/config.mk:Views scripts/liberty_supplies.tcl flow/common/write_view.tcl flow/common/view_checks.tcl \
-  scripts/lef_antenna.py
+  scripts/lef_antenna.py signoff/$(1).toml
 
 # Steps of each stage
 define steps_synth
@@ -104,6 +104,8 @@ endef
 # clock-to-output, and derate its check arcs there (flow/common/write_view.tcl)
 # Name each view's library after its corner, since OpenROAD keeps only the first of two libraries of one name, and
 # make its supplies supply pins, which the timing model writes as plain inputs
+# Write each view from sign-off's extraction of its corner, since the flow extracts once, at typical, and a view written
+# from it gave the partitions' outputs 26 ps late at fast (a median over 1,172 hold ends at the top, release 1.5)
 # Write the views from a copy of the final constraints without input drivers and loads, since the model would count
 # the clock port's driver into every arc and the top adds its own, and without port delays, which the check arcs
 # replace. Keep the drivers and loads apart, from which the views' transition limits are taken.
@@ -115,10 +117,12 @@ define views_of
 	grep '^set_driving_cell\|^set_load' $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc \
 	  > $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views_context.sdc
 	cp $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.spef $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_views.spef
+	$(SIGNOFF) run signoff/$(1).toml --only parasitics -D variant=$(2) -j $(THREADS_views) --out $(FLOW_WORK)/$(1)/view_parasitics
 	$(call orfs,$(1),views) FLOW_VARIANT=$(2) do-generate_abstract CORNERS=typ
 	for corner in slow typ fast; do \
 	  $(call orfs,$(1),views) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/write_view.tcl \
-	    RUN_LOG_NAME_STEM=7_view_$$$$corner CORNERS=$$$$corner ULF_VIEW_CORNER=$$$$corner || exit 1; \
+	    RUN_LOG_NAME_STEM=7_view_$$$$corner CORNERS=$$$$corner ULF_VIEW_CORNER=$$$$corner \
+	    ULF_VIEW_SPEF_DIR=$(FLOW_WORK)/$(1)/view_parasitics/parasitics || exit 1; \
 	  tclsh scripts/liberty_supplies.tcl $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(1)_$$$$corner.lib \
 	    $(FLOW_WORK)/$(1)/views/$(1)_$$$$corner.lib $(1)_$$$$corner VDD primary_power VSS primary_ground || exit 1; \
 	done

@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_RECORD ?= --record
 HANDOFF := $(CURDIR)/build/handoff
 
-.PHONY: receiver flat-docs cell-account port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing \
+.PHONY: receiver flat-docs cell-account port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef \
   check-clocks check-tm2 check-utilization signoff signoff-group signoff-top handoff ci ci-signoff ci-floorplan ci-early
 
 # Testbench runs in Verilator
@@ -50,6 +50,10 @@ cell-account:
 # from both levels' sign-off layouts and parasitics, as in make port-launch [LAUNCH_SELFTEST_BAD=arrival]
 LAUNCH_MODES ?= func shift mbist
 port-launch:
+	mkdir -p build/checks/port_launch
+	$(PYTHON) scripts/merge_spef.py --top build/signoff/cesena_ulf/parasitics/fast_1p32V_m40C.spef \
+	  --partition build/signoff/ulf_group/parasitics/fast_1p32V_m40C.spef --instances u_group0 u_group1 u_group2 u_group3 \
+	  --out build/checks/port_launch/flat_fast.spef
 	for mode in $(LAUNCH_MODES); do \
 	  tsv=build/signoff/cesena_ulf/timing/$$mode/fast_1p32V_m40C/sta.tsv; \
 	  references=$$($(PYTHON) -c "import sys; from pathlib import Path; sys.path.insert(0, 'scripts'); \
@@ -59,7 +63,7 @@ port-launch:
 	  env $$references FLAT_MODE=$$mode FLAT_CORNER=fast FLAT_TREE=1 \
 	  FLAT_TOP_NETLIST=build/signoff/cesena_ulf/layout/final.v FLAT_GROUP_NETLIST=build/signoff/ulf_group/layout/final.v \
 	  FLAT_TOP_SPEF=build/signoff/cesena_ulf/parasitics/fast_1p32V_m40C.spef \
-	  FLAT_GROUP_SPEF=build/signoff/ulf_group/parasitics/fast_1p32V_m40C.spef \
+	  FLAT_GROUP_SPEF=build/signoff/ulf_group/parasitics/fast_1p32V_m40C.spef FLAT_SPEF=build/checks/port_launch/flat_fast.spef \
 	  LAUNCH_RECORD=build/signoff/ulf_group/timing/$$mode/fast_1p32V_m40C/sta.tsv LAUNCH_OUTPUT=build/checks/port_launch \
 	  sta -no_init -no_splash -threads 4 -exit scripts/port_launch.tcl || exit 1; \
 	done
@@ -77,8 +81,21 @@ check-reset:
 check-scan:
 	$(PYTHON) scripts/scan_shift/run.py
 
-check-flat-timing:
+check-flat-timing: check-merge-spef
 	$(PYTHON) scripts/flat_sessions.py timing
+
+# The flat SPEF merge on a small case: the expected file for a good pair, and a failure on other capacitance units
+MERGE_CASES := tests/cases/merge_spef
+check-merge-spef:
+	mkdir -p build/checks/merge_spef
+	$(PYTHON) scripts/merge_spef.py --top $(MERGE_CASES)/top.spef --partition $(MERGE_CASES)/partition.spef \
+	  --instances u_p --out build/checks/merge_spef/merged.spef
+	grep -v '^//' $(MERGE_CASES)/expected.spef | diff - build/checks/merge_spef/merged.spef
+	@if $(PYTHON) scripts/merge_spef.py --top $(MERGE_CASES)/top.spef --partition $(MERGE_CASES)/partition_units.spef \
+	  --instances u_p --out build/checks/merge_spef/units.spef > build/checks/merge_spef/units.log 2>&1; then \
+	  echo "check-merge-spef: FAIL the merge took other capacitance units"; exit 1; fi
+	grep -q "^merge_spef: FAIL \*C_UNIT is '1 PF' in the top and '0.88 PF' in the partition" build/checks/merge_spef/units.log
+	@echo "check-merge-spef: PASS"
 
 check-clocks:
 	$(PYTHON) scripts/flat_sessions.py clock
@@ -90,6 +107,7 @@ check-utilization:
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/utilization.py
 
 # Show each own check failing on its bad input
+VIEW_SPEF_DIR = $(FLOW_WORK)/ulf_group/view_parasitics/parasitics
 checks-selftest:
 	$(PYTHON) scripts/reset_xcheck/run.py --selftest-bad --no-mbist --cycles 1000 | grep "^reset_xcheck: FAIL control outputs unknown"
 	$(PYTHON) scripts/scan_shift/run.py --level ulf_group --selftest-bad swap | grep "ERROR scan_out\[0\] is fed from scan_in\[1\]"
@@ -109,12 +127,15 @@ checks-selftest:
 	$(OPENROAD) -no_init -no_splash -threads 1 -exit -python scripts/lef_antenna.py --selftest-bad \
 	  | grep "^lef_antenna: ERROR pin selftest_absent_pin is not in the database"
 	$(call orfs,ulf_group,views) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/write_view.tcl \
-	  RUN_LOG_NAME_STEM=7_view_selftest CORNERS=fast ULF_VIEW_CORNER=fast \
+	  RUN_LOG_NAME_STEM=7_view_selftest CORNERS=fast ULF_VIEW_CORNER=fast ULF_VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) \
 	  ULF_VIEW_SELFTEST_MODEL=$(FLOW_WORK)/ulf_group/results/ihp-sg13g2/ulf_group/eco/ulf_group_slow_stock.lib \
 	  | grep "FLW-0993.*differ from the model's arcs"
 	$(call orfs,ulf_group,views) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/write_view.tcl \
-	  RUN_LOG_NAME_STEM=7_view_selftest_limits CORNERS=fast ULF_VIEW_CORNER=fast ULF_VIEW_SELFTEST_LIMITS=mbist_sram_en \
-	  | grep "FLW-0996.*Input mbist_sram_en of the model has no transition limit"
+	  RUN_LOG_NAME_STEM=7_view_selftest_limits CORNERS=fast ULF_VIEW_CORNER=fast ULF_VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) \
+	  ULF_VIEW_SELFTEST_LIMITS=mbist_sram_en | grep "FLW-0996.*Input mbist_sram_en of the model has no transition limit"
+	$(call orfs,ulf_group,views) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/write_view.tcl \
+	  RUN_LOG_NAME_STEM=7_view_selftest_spef CORNERS=fast ULF_VIEW_CORNER=fast ULF_VIEW_SPEF_DIR=$(FLOW_WORK)/ulf_group/no_parasitics \
+	  | grep "FLW-0997.*No extraction of corner fast"
 	$(MAKE) --no-print-directory check-floorplan-fails
 
 # Both levels from a clean checkout to their final databases, the sign-off tool on each in order, then the own checks
@@ -157,7 +178,7 @@ handoff:
 	@echo "handoff: views in $(HANDOFF)"
 
 # Checks of every landing
-ci: model-selftest ci-signoff ci-flow ci-floorplan ci-early
+ci: model-selftest check-merge-spef ci-signoff ci-flow ci-floorplan ci-early
 	@echo "ci: PASS"
 
 ci-signoff:

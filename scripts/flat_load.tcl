@@ -48,11 +48,11 @@ if {![link_design cesena_ulf]} {
 }
 puts "flat: linked cesena_ulf with [llength [get_cells -hierarchical *]] instances"
 
-# Parasitics of the top, and of the partition under each of its four instances
-read_spef [flat_file $::env(FLAT_TOP_SPEF)]
-foreach instance {u_group0 u_group1 u_group2 u_group3} {
-  read_spef -path $instance [flat_file $::env(FLAT_GROUP_SPEF)]
-}
+# Parasitics of the top with the partition's under each of its four instances, merged into one SPEF of the flat
+# design (scripts/merge_spef.py), since OpenSTA joins a partition's SPEF read with -path to the top's only at the
+# partition pins and loses there the capacitance on the partition's port nodes
+read_spef [flat_file $::env(FLAT_SPEF)]
+puts "flat: read [file tail $::env(FLAT_SPEF)], merged from $::env(FLAT_TOP_SPEF) and $::env(FLAT_GROUP_SPEF)"
 
 # Set the reference registers of the port budgets where they are given
 foreach {variable global} {FLAT_WORD_REFERENCE ::ulf_word_reference FLAT_SC_REFERENCE ::ulf_sc_reference} {

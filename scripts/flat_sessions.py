@@ -22,6 +22,7 @@ SCRIPTS = {"timing": "flat_timing.tcl", "clock": "clock_report.tcl"}
 FOLDERS = {"timing": "flat_timing", "clock": "clock_report"}
 NAMES = {"timing": "flat_sessions", "clock": "clock_report"}
 REFERENCE_VARIABLES = {"clk_word": "FLAT_WORD_REFERENCE", "clk_sc": "FLAT_SC_REFERENCE"}
+INSTANCES = ["u_group0", "u_group1", "u_group2", "u_group3"]
 FIGURE_KEYS = ["mode", "corner", "inputs", "summary", "boundary", "trigger", "partition_groups", "top_groups",
                "result"]
 
@@ -127,6 +128,31 @@ def session_figures(path, mode, corner):
     return figures, ""
 
 
+# One SPEF of the flat design for each corner (scripts/merge_spef.py), since OpenSTA joins a partition's SPEF read with
+# -path to the top's only at the partition pins, and loses there the capacitance on the partition's port nodes
+def merge(inputs, build):
+    merged = {}
+    for corner in CORNERS:
+        name = SIGNOFF_CORNERS[corner] if inputs["signoff_names"] else corner
+        top, group = (Path(str(inputs[key]).format(corner=name)) for key in ("top_spef", "group_spef"))
+        done = [path for (other_top, other_group, path) in merged.values() if (other_top, other_group) == (top, group)]
+        if done:
+            merged[corner] = (top, group, done[0])
+            continue
+        target = build / f"flat_{corner}.spef"
+        target.unlink(missing_ok=True)
+        say(f"merging {top} and {group} into {target}")
+        result = subprocess.run([sys.executable, str(ROOT / "scripts/merge_spef.py"), "--top", str(top),
+                                 "--partition", str(group), "--instances", *INSTANCES, "--out", str(target)],
+                                capture_output=True, text=True, timeout=1800)
+        for line in (result.stdout + result.stderr).splitlines():
+            say(line)
+        if result.returncode != 0 or not target.is_file():
+            finish(False, f"no flat SPEF for {corner}")
+        merged[corner] = (top, group, target)
+    return merged
+
+
 def session(check, mode, corner, inputs, build):
     log = build / f"{check}_{mode}_{corner}.log"
     figures_file = build / f"{check}_{mode}_{corner}.json"
@@ -137,8 +163,8 @@ def session(check, mode, corner, inputs, build):
     env.update(FLOW_HOME=str(FLOW_HOME), FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TREE=inputs["tree"],
                FLAT_JSON=str(figures_file), FLAT_EXCERPT=str(excerpt),
                FLAT_TOP_NETLIST=str(inputs["top_netlist"]), FLAT_GROUP_NETLIST=str(inputs["group_netlist"]),
-               FLAT_TOP_SPEF=str(inputs["top_spef"]).format(corner=SIGNOFF_CORNERS[corner] if inputs["signoff_names"] else corner),
-               FLAT_GROUP_SPEF=str(inputs["group_spef"]).format(corner=SIGNOFF_CORNERS[corner] if inputs["signoff_names"] else corner))
+               FLAT_TOP_SPEF=str(inputs["merged"][corner][0]), FLAT_GROUP_SPEF=str(inputs["merged"][corner][1]),
+               FLAT_SPEF=str(inputs["merged"][corner][2]))
     for clock, pin in inputs["references"].get((mode, corner), {}).items():
         env[REFERENCE_VARIABLES[clock]] = pin
     if inputs["limits"].get(mode):
@@ -224,8 +250,10 @@ def main():
     inputs["tree"] = inputs["tree"] or "1"
     say(f"inputs: {source}, clock tree built {inputs['tree']}")
     if args.selftest_bad == "session" and args.check == "timing":
-        broken_spef(Path(str(inputs["group_spef"]).format(corner=SIGNOFF_CORNERS["slow"] if inputs["signoff_names"] else "slow")), build / "ulf_group_broken.spef")
-        inputs["group_spef"] = build / "ulf_group_broken.spef"
+        for corner in CORNERS:
+            name = SIGNOFF_CORNERS[corner] if inputs["signoff_names"] else corner
+            broken_spef(Path(str(inputs["group_spef"]).format(corner=name)), build / f"ulf_group_broken_{name}.spef")
+        inputs["group_spef"] = str(build / "ulf_group_broken_{corner}.spef")
 
     # Reference registers of the port budgets from the top's sign-off, where its layout is the one timed
     if args.selftest_bad == "reference" and not inputs["signoff_names"]:
@@ -262,6 +290,7 @@ def main():
                 say(f"{mode}: clock path slew limit forced to 0.1 ns, which no tree here meets")
     # Six sessions, a few at a time, one thread each
     inputs["limits"] = limits
+    inputs["merged"] = merge(inputs, build)
     jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=min(args.jobs, 4)) as pool:
         results = list(pool.map(lambda job: session(args.check, *job, inputs, build), jobs))

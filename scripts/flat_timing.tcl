@@ -344,6 +344,7 @@ set result [expr {[llength $reasons] ? "FAIL" : "PASS"}]
 set inputs [json_object [list \
   top_netlist [json_string $::env(FLAT_TOP_NETLIST)] group_netlist [json_string $::env(FLAT_GROUP_NETLIST)] \
   top_spef [json_string $::env(FLAT_TOP_SPEF)] group_spef [json_string $::env(FLAT_GROUP_SPEF)] \
+  spef [json_string $::env(FLAT_SPEF)] \
   sdc [json_string $sdc] clock_tree_built $::clock_tree_built]]
 set summary [json_object [list \
   setup_wns [json_number $setup_wns] setup_tns [json_number $setup_tns] \

@@ -7,7 +7,9 @@ if {$view ni {slow typ fast}} {
 }
 set group_lib [input_file [setting ULF_GROUP_VIEWS $root/build/flow/ulf_group/views]/ulf_group_$view.lib]
 set sdc_file [input_file [setting ULF_SDC $results/6_final.sdc]]
-set spef_file [input_file [setting ULF_SPEF $results/6_final.spef]]
+# Sign-off's extraction of the corner, since the flow's own is at typical
+set extraction [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $view]
+set spef_file [input_file [setting ULF_SPEF $root/build/signoff/$design/parasitics/$extraction.spef]]
 
 # Load one corner alone, since a session with several corners gives every view the slow clock-to-output
 foreach lib [ulf_corner_libs $view] {

@@ -4,7 +4,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ULF_ROOT)/flow/common/view_checks.tcl
 set corner $::env(ULF_VIEW_CORNER)
 load_design 6_views.odb 6_views.sdc
-read_spef $::env(RESULTS_DIR)/6_views.spef
+
+# Sign-off's extraction of this corner, since the flow's own is at typical: a fast view written from it gave the
+# outputs 26 ps late (release 1.5)
+set spefs [dict create slow slow_1p08V_125C.spef typ typ_1p20V_25C.spef fast fast_1p32V_m40C.spef]
+set spef $::env(ULF_VIEW_SPEF_DIR)/[dict get $spefs $corner]
+if {![file isfile $spef]} {
+  utl::error FLW 997 "No extraction of corner $corner at $spef."
+}
+read_spef $spef
+puts "views: $corner view, parasitics [file tail $spef]"
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
@@ -32,7 +41,7 @@ set text [ulf_derate_checks $text]
 # Read the parasitics again after them, since a port load set once the session has timed the design drops the port
 # net's wire capacitance from the late analysis (0.08 pF at mbist_sram_en)
 read_sdc $::env(RESULTS_DIR)/6_views_context.sdc
-read_spef $::env(RESULTS_DIR)/6_views.spef
+read_spef $spef
 set limits [ulf_pin_limits $::env(ULF_VIEW_LIMIT_SCALE)]
 if {[info exists ::env(ULF_VIEW_SELFTEST_LIMITS)]} {
   set limits [dict remove $limits $::env(ULF_VIEW_SELFTEST_LIMITS)]

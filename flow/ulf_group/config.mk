@@ -76,8 +76,9 @@ export ABSTRACT_SOURCE ?= 6_views
 export ULF_VIEW_CLOCK_TRANSITIONS = slow 0.039 typ 0.025 fast 0.017
 # Transition limit at each input pin: the smaller of the rising and falling transitions that the partition's own
 # constraints give there (sg13g2_buf_4 into 0.18 pF at clk_word and 0.30 pF at the data inputs, with the pin's own
-# net), times 0.95, since sign-off's fast extraction gave transitions at the inputs up to 3.6% below the flow's, from
-# which the views are written (release 1.3)
+# net), times 0.95. The 5% was set while the views were written from the flow's extraction, against which sign-off's
+# fast extraction gave transitions at the inputs up to 3.6% lower (release 1.3). The views now read sign-off's
+# extraction of their corner, and the 5% stays as a margin, so that no limit rises above the partition's own figure.
 export ULF_VIEW_LIMIT_SCALE = 0.95
 
 # ECO
