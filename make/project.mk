@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_RECORD ?= --record
 HANDOFF := $(CURDIR)/build/handoff
 
-.PHONY: receiver flat-docs cell-account port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef \
+.PHONY: receiver flat-docs cell-account port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
   check-clocks check-tm2 check-utilization signoff signoff-group signoff-top handoff ci ci-signoff ci-floorplan ci-early
 
 # Testbench runs in Verilator
@@ -73,7 +73,7 @@ model:
 	bash model/murphi/run.sh
 
 # Own checks of what the sign-off tool does not measure
-checks: check-reset check-scan check-flat-timing check-clocks check-tm2 check-utilization
+checks: check-reset check-scan check-flat-timing check-view-hold check-clocks check-tm2 check-utilization
 
 check-reset:
 	$(PYTHON) scripts/reset_xcheck/run.py
@@ -83,6 +83,10 @@ check-scan:
 
 check-flat-timing: check-merge-spef
 	$(PYTHON) scripts/flat_sessions.py timing
+
+# Hold at the top through the partition's fast view against flat, at every endpoint reached from a partition output
+check-view-hold: check-merge-spef
+	$(PYTHON) scripts/view_hold.py
 
 # The flat SPEF merge on a small case: the expected file for a good pair, and a failure on other capacitance units
 MERGE_CASES := tests/cases/merge_spef
@@ -115,6 +119,7 @@ checks-selftest:
 	$(PYTHON) scripts/flat_sessions.py timing --selftest-bad | grep -m1 "unannotated drivers"
 	$(PYTHON) scripts/flat_sessions.py timing --selftest-bad reference | grep "^flat_sessions: FAIL no reference pin for clk_word in .*cesena_ulf_func_fast_sta.tsv"
 	$(PYTHON) scripts/flat_sessions.py clock --selftest-bad | grep -m1 "over the 0.1 ns limit"
+	$(PYTHON) scripts/view_hold.py --selftest-bad | grep "^view_hold: FAIL .* endpoints hold more through the view than flat"
 	$(PYTHON) scripts/flat_report.py --selftest-bad | grep "^flat_report: FAIL missing"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/pin_table.py --selftest-bad | grep "^pin_table: FAIL cesena_ulf: 400 pins matching"
 	$(PYTHON) scripts/tm2_spacing.py --selftest-bad | grep "^tm2_spacing: FAIL 3 TopMetal2"
