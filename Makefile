@@ -56,7 +56,7 @@ inputs_cts = flow/common/post_cts.tcl flow/common/sram_pin_buffers.tcl flow/comm
 inputs_route = flow/$(1)/config.mk:Routing $(wildcard flow/$(1)/partition_diodes.tcl)
 inputs_final = flow/$(1)/config.mk:Final
 inputs_eco = flow/common/eco_procs.tcl flow/common/eco_hold.tcl flow/common/eco_reference.tcl flow/common/eco_route.tcl \
-  flow/$(1)/eco.tcl $(wildcard flow/$(1)/eco_pins.tcl flow/$(1)/partition_pins.tcl flow/$(1)/clock_pins.tcl) \
+  flow/$(1)/eco.tcl $(wildcard flow/$(1)/eco_pins.tcl flow/$(1)/partition_pins.tcl flow/$(1)/clock_pins.tcl flow/$(1)/slew_drivers.tcl) \
   $(wildcard constraints/$(1)_*.sdc) signoff/$(1).toml flow/$(1)/config.mk:ECO
 inputs_views = flow/$(1)/config.mk:Views scripts/liberty_supplies.tcl flow/common/write_view.tcl flow/common/view_checks.tcl \
   scripts/lef_antenna.py signoff/$(1).toml

@@ -3,6 +3,7 @@
 source $::env(ULF_ROOT)/flow/common/eco_procs.tcl
 source $::env(ULF_ROOT)/flow/cesena_ulf/partition_pins.tcl
 source $::env(ULF_ROOT)/flow/cesena_ulf/clock_pins.tcl
+source $::env(ULF_ROOT)/flow/cesena_ulf/slew_drivers.tcl
 
 set views [file dirname $::env(ULF_GROUP_LIB_SLOW)]
 ulf_eco_load $::env(ULF_ECO_DIR)/$::env(ULF_ECO_INPUT).odb $::env(ULF_FLOW_SDC) [list $views/ulf_group_slow.lib] \
@@ -11,10 +12,16 @@ set state_file [ulf_state_file]
 ulf_save_state $state_file
 set state [ulf_load_state $state_file]
 
-# Check the partition inputs and the register clock pins again on the parasitics of the first round's routing,
-# since the nets that the first round made or routed again had no parasitics when it checked them
+# Check the partition inputs, the register clock pins and the transitions again on the parasitics of the first
+# round's routing, since the nets that the first round made or routed again had no parasitics when it checked them
 remove_fillers
 ulf_sharpen_partition_inputs
 ulf_sharpen_clock_pins [list RM_IHPSG13_2P_256x32_c2_bm_bist ulf_group]
+
+# Resize the drivers of transitions over 80% of their limit, the first round's margin, with the mode ports released
+# from case analysis as the first round's repair has them
+unset_case_analysis [get_ports {test_mode mbist_en}]
+ulf_resize_slew_drivers 0.2 [list RM_IHPSG13_2P_256x32_c2_bm_bist ulf_group]
+set_case_analysis 0 [get_ports {test_mode mbist_en}]
 ulf_legalize $state
 write_db $::env(ULF_ECO_DIR)/$::env(ULF_ECO_OUTPUT).odb
