@@ -26,8 +26,10 @@ Liberty, and every instance by name and cell for the netlist.
        is left open between them
    * - Timing
      - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``, each written in a session of its own from
-       the ``func`` constraints without input drivers. Their setup and hold arcs carry the 5% OCV derates of the
-       constraints, and their delay arcs do not, so apply the same derates to the macro's cell delays
+       the ``func`` constraints without input drivers, on sign-off's extraction of that corner (from release 1.6;
+       earlier views took the typical extraction at every corner). Their setup and hold arcs carry the 5% OCV
+       derates of the constraints, and their delay arcs do not, so apply the same derates to the macro's cell
+       delays
    * - Netlists
      - ``cesena_ulf.v``, ``ulf_group.v``, both from the sign-off run
    * - Parasitics
@@ -77,6 +79,15 @@ macro from its Liberty view without knowing its insertion delay.
      - its clock
      - 40% of the period, 10 fF load
 
+To time the macro flat with its partitions in OpenSTA, read one SPEF of the whole design. Read with
+``read_spef -path``, a partition's SPEF is joined to the top's only at the partition pins, and OpenSTA drops there
+the capacitance that the partition's file puts on its port nodes: at fast, 0.011 of the 0.014 pF inside the
+partition behind one output (``runs/cesena_ulf_11_view_extraction.rst``). ``scripts/merge_spef.py`` writes the
+merged file from the hand-off SPEFs, as in ``python3 scripts/merge_spef.py --top cesena_ulf_fast_1p32V_m40C.spef
+--partition ulf_group_fast_1p32V_m40C.spef --instances u_group0 u_group1 u_group2 u_group3 --out flat.spef``.
+The partition's fast view gives hold at the top's endpoints behind the partition outputs within 7.7 ps below and
+0.2 ps above the flat design in release 1.6, which ``make check-view-hold`` checks on every build.
+
 Clocks and resets
 -----------------
 
@@ -123,40 +134,42 @@ sign-off hold it to them, and ``scripts/partition_context.tcl`` measures the res
 
    * - Item
      - Partition constraint
-     - Measured on the routed top (release 1.4, commit ``4db2478``)
+     - Measured on the routed top (release 1.6, commit ``9fb655f``)
    * - Clock transition at ``clk_word``
      - ``sg13g2_buf_4`` into 0.18 pF: 0.26, 0.16 and 0.11 ns falling at slow, typical and fast; the views' limit is
        95% of that (0.250, 0.153 and 0.105 ns)
-     - an ``sg13g2_buf_8`` beside each pin, which drives only the partition's pin buffer: 0.039 to 0.043 ns at
-       slow, 0.025 to 0.028 ns at typical, 0.017 to 0.020 ns at fast
+     - an ``sg13g2_buf_8`` beside each pin, which drives only the partition's pin buffer: 0.039 to 0.041 ns at
+       slow, 0.025 to 0.027 ns at typical, 0.017 to 0.018 ns at fast
    * - Clock arrival at the four ``clk_word`` pins
      - port budgets count from the partition's own mean register arrival
-     - 1.687 to 1.912 ns at slow, 1.099 to 1.247 ns at typical, 0.759 to 0.869 ns at fast
+     - 1.730 to 1.953 ns at slow, 1.143 to 1.276 ns at typical, 0.796 to 0.888 ns at fast
    * - Transition at the other inputs
      - ``sg13g2_buf_4`` into 0.30 pF and the pin's own net for setup (at least 0.48 ns rising and 0.39 ns falling
        at slow, 0.20 and 0.16 ns at fast), the bare driver for hold. Each pin's limit in the views is 95% of the
-       smaller of its two transitions at that corner: 0.374 to 0.880 ns at slow, 0.227 to 0.535 ns at typical and
-       0.155 to 0.354 ns at fast on the partition of releases 1.3 and 1.4
-     - median 0.060 ns at slow, 99% of the pins under 0.209 ns, worst 0.350 ns (``u_group0/mbist_en``, limit
-       0.880 ns); median 0.024 ns at fast, worst against its limit 0.089 of 0.157 ns (``u_group3/cfg_enable[3]``).
+       smaller of its two transitions at that corner: 0.374 to 0.916 ns at slow, 0.227 to 0.535 ns at typical and
+       0.155 to 0.341 ns at fast in release 1.6, whose views read sign-off's extraction of each corner (0.880 and
+       0.354 ns at the top of the range at slow and fast before)
+     - median 0.062 ns at slow, 99% of the pins under 0.220 ns, worst 0.374 ns (``u_group0/mbist_en``, limit
+       0.916 ns); median 0.023 ns at fast, worst against its limit 0.093 of 0.156 ns (``u_group0/scan_in[3]``).
        In release 1.3, ``u_group1/mbist_sram_en`` read 0.169 ns at fast, over the single limit of 0.16 ns that its
        views gave every input and 86% of the pin's own limit of 0.195 ns
    * - Minimum input delays
      - -0.03 ns at the channel inputs, 0.0 ns elsewhere
-     - earliest launch at fast 0.090 ns after the partition's reference register at the channel inputs and 0.086 ns
-       at the registered inputs (``make port-launch``)
+     - earliest launch at fast 0.112 ns after the partition's reference register at the channel inputs and 0.095 ns
+       at the registered inputs (``make port-launch``, on the merged SPEF)
    * - Input and output budgets
      - from the partition's mean clock arrival
      - the top's registers on these paths are clocked within the port-skew limit of the mean
 
 The budget of at least 0.37 ns at slow lies well above the median pin (0.06 ns) and below the 0.57 ns that 99% of
-the pins saw in release 1.2, before the top was held to it. The 5% below the partition's own transitions covers
-sign-off's fast extraction, which gave the inputs up to 3.6% less transition than the flow's, from which the views
-are written. The top's ECO buffers every partition input whose transition passes 60% of its limit at slow or at
-fast (``flow/cesena_ulf/partition_pins.tcl``). The load that gives it also delays the partition's first gate
-behind each input, which is where the partition's worst setup paths now start (+0.625 ns in release 1.3, against
-+0.926 ns with the bare driver). The ``clk_word`` load gives 26% to 43% more transition than the top delivered at
-its four clock pins in release 1.2, with the pin loaded by the whole clock net.
+the pins saw in release 1.2, before the top was held to it. The 5% below the partition's own transitions was set
+while the views were written from the flow's extraction, against which sign-off's fast extraction gave the inputs
+up to 3.6% less transition; the views now read sign-off's extraction of each corner, and the 5% stays as a margin.
+The top's ECO buffers every partition input whose transition passes 60% of its limit at slow or at fast
+(``flow/cesena_ulf/partition_pins.tcl``). The load that gives it also delays the partition's first gate behind each
+input, which is where the partition's worst setup paths now start (+0.625 ns in release 1.3, against +0.926 ns with
+the bare driver). The ``clk_word`` load gives 26% to 43% more transition than the top delivered at its four clock
+pins in release 1.2, with the pin loaded by the whole clock net.
 
 The arrival window of ``clk_word`` at the four partitions is not a partition constraint, because a latency that is
 common to a partition's registers cancels in every budget. The top holds it through its own port-skew check, which

@@ -219,3 +219,21 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - 0
      - 0 router, 0 deck
      - 401,097 (partition), 409,494 (top)
+   * - :doc:`cesena_ulf_11_view_extraction`
+     - both levels
+     - release 1.5's sign-off layouts timed again through the views and flat; no layout changed
+     - not changed
+     - not changed
+     - +0.028 flat at fast on the merged SPEF (+0.017 before)
+     - not routed again
+     - not routed again
+     - not changed
+   * - :doc:`release_1_6`
+     - both levels
+     - release 1.6, sign-off of both levels; views from sign-off's extraction, top laid out again
+     - +0.625 (partition), +0.828 (top)
+     - 0.000
+     - +0.041 (partition), +0.053 (top)
+     - 0
+     - 0 router, 0 deck
+     - 401,097 (partition), 409,510 (top)

@@ -1,19 +1,19 @@
 name,figure,value
 cesena_ulf,bench_readout_bits_per_cycle,224
 cesena_ulf,bench_trigger_latency_cycles,7
-cesena_ulf,cell_area_um2,409494
+cesena_ulf,cell_area_um2,409510
 cesena_ulf,core_area_um2,6.03288e+06
 cesena_ulf,die_area_um2,6.3485e+06
 cesena_ulf,excepted_endpoints,236
 cesena_ulf,exceptions,14
-cesena_ulf,hold_slack_ns,0.05122
+cesena_ulf,hold_slack_ns,0.05349
 cesena_ulf,max_delays_ns,7.5
 cesena_ulf,period_ns,7.5
-cesena_ulf,power_mw,271.255
-cesena_ulf,setup_slack_ns,0.551001
+cesena_ulf,power_mw,270.901
+cesena_ulf,setup_slack_ns,0.827791
 cesena_ulf,synth_cells,9094
 cesena_ulf,timed_endpoints,36513
-cesena_ulf,wire_length_um,1.88284e+06
+cesena_ulf,wire_length_um,1.90945e+06
 ulf_group,bench_readout_bits_per_cycle,224
 ulf_group,bench_trigger_latency_cycles,7
 ulf_group,cell_area_um2,401097

@@ -6,20 +6,23 @@ frames at the top (`cesena_ulf`), interleaves the frames through SRAM and sends 
 8.8 Gb/s, with a word clock of 133.33 MHz. Every lane block also carries an 8-bit trigger field of its
 partition at a fixed latency of seven cycles. The design holds 15 two-port 256x32 SRAMs.
 
-<img src="runs/images/release_1_5_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
+<img src="runs/images/release_1_6_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
 
-**Release 1.5 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for
+**Release 1.6 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for
 the top `cesena_ulf`, and `signoff/pending` is empty.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is release 1.4 with the top's ECO bounding its register clock pins at 0.15 ns at slow in both rounds,
-after a second build of release 1.4's commit, with another clock tree, failed the top's clock slew limit at one pin.
-Release 1.4 gave the partition's views a transition limit for each input and the partition's clock as the top now
-delivers it, which closed release 1.3's failure at the top; release 1.3 recovered cells and power and set each level
-in its real context. No release after 1.2 changes function, outline or target. Release 1.5's figures come from one
-uninterrupted run of `make -k -j2 signoff` and then `make handoff` at commit `c38ccb0`, from a clean checkout with
-an empty build folder, recorded in `runs/release_1_5.rst`.
+Release 1.6 writes the partition's timing views from sign-off's extraction of each corner, where release 1.5 took
+the flow's typical extraction for all three, and so lays the top out again on views that give the partition
+outputs as the flat design does. Its top ECO also resizes, in the second round, the drivers of transitions that the
+first round's buffering left over their limit, after the first run of this release failed the top's electrical
+check at one SRAM pin. The flat sessions now read one SPEF merged from both levels', and a new check compares hold
+through the views with flat (`runs/cesena_ulf_11_view_extraction.rst`). Release 1.5 bounded the top's register
+clock pins, release 1.4 gave the views a transition limit for each input, and release 1.3 recovered cells and
+power and set each level in its real context. No release after 1.2 changes function, outline or target. Release
+1.6's figures come from one uninterrupted run of `make -k -j2 signoff` and then `make handoff` at commit
+`9fb655f`, from a clean checkout with an empty build folder, recorded in `runs/release_1_6.rst`.
 
 ```
 SIGNOFF PASS ulf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -30,6 +33,7 @@ Releases:
 
 | Release | Run at commit | Tag, on commit | Record | Sign-off |
 |---|---|---|---|---|
+| 1.6 | `9fb655f` | `v1.6`, on the commit that records it | `runs/release_1_6.rst` | both levels PASS; a first run at `42f54e7` failed the top's transition limit at one SRAM pin |
 | 1.5 | `c38ccb0` | `v1.5`, `091ba29` | `runs/release_1_5.rst` | both levels PASS |
 | 1.4 | `4db2478` | none | `runs/release_1_4.rst` | both levels PASS; a second build of its commit failed the top's clock slew at one pin |
 | 1.3 | `baa7b9a` to `f5b3268` | none | `runs/release_1_3.rst` | partition PASS, top FAIL on one partition input's transition at fast (0.1686 ns against 0.16) |
@@ -38,43 +42,43 @@ Releases:
 | 1.0 | `102723a` | `v1.0`, `730d294` | `runs/release_1_0.rst` | partition PASS, top FAIL on hold at two scan data inputs (-0.041 ns) |
 
 A clone of the repository carries no tags. Each tag's commit adds the release record, the README and the run's
-generated documents to the run's commit. Release 1.5's record, README and generated documents follow its run
+generated documents to the run's commit. Release 1.6's record, README and generated documents follow its run
 commit on main.
 
 ## Targets and results
 
-Every layout figure below comes from the release 1.5 run.
+Every layout figure below comes from the release 1.6 run.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | Word clock, partition | 133.33 MHz (7.5 ns), slow and fast, every mode | setup +0.625 ns, hold +0.041 ns | signoff `slack` |
-| Word clock, top | as above | setup +0.551 ns, hold +0.051 ns | signoff `slack` |
-| Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.565 ns, hold +0.017 ns | `make checks`, `doc/flat_timing.rst` |
+| Word clock, top | as above | setup +0.828 ns, hold +0.053 ns | signoff `slack` |
+| Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.828 ns, hold +0.053 ns | `make checks`, `doc/flat_timing.rst` |
 | Sustained readout | 224 bits a cycle | 224.00 | signoff `bench`, `+test=workload` |
 | Trigger latency | at most 7 cycles, constant | 7 in every block | signoff `bench` |
 | Die outline | 3,080.72 um x 2,060.72 um within 0.1% | 3080.72 um x 2060.72 um | signoff `goals` |
 | Partition outline | 727.68 um x 1,417.50 um within 0.1% | 727.68 um x 1417.50 um | signoff `goals` |
-| Port skew of `clk_word` at the top | at most 0.5 ns (with macros) | 0.367 ns in func at slow (the same in mbist) | signoff `clocks` |
-| Clock slew at typical | at most 150 ps | partition 135.0 ps, top 97.4 ps | signoff `clocks` |
-| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.064%, top 0.528% | signoff `ir` |
+| Port skew of `clk_word` at the top | at most 0.5 ns (with macros) | 0.379 ns in func at slow (the same in mbist) | signoff `clocks` |
+| Clock slew at typical | at most 150 ps | partition 135.0 ps, top 113.6 ps | signoff `clocks` |
+| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.064%, top 0.547% | signoff `ir` |
 | DRC and LVS | clean, no waiver | 0 and 0 markers, LVS pass | signoff `drc`, `lvs` |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | signoff `coverage` |
-| Power, sustained workload | reported | partition 40.6 mW, top 271.3 mW (typical) | signoff `power` |
+| Power, sustained workload | reported | partition 40.6 mW, top 270.9 mW (typical) | signoff `power` |
 
 ## Cells
 
 Cells at synthesis and as placed in the final databases (`scripts/cell_counts.py`, and by source
-`make cell-account`), releases 1.2 to 1.5. Buffers include port buffers, fanout and slew repair, SRAM pin
+`make cell-account`), releases 1.2 to 1.6. Buffers include port buffers, fanout and slew repair, SRAM pin
 buffers, the clock tree and hold and delay cells. Antenna diodes, fill, decap and taps are not counted. The whole
 design counts the partition four times, against the roughly 74,000 cells that the requirements expect. The
-partition of releases 1.4 and 1.5 is release 1.3's layout.
+partition of releases 1.4 to 1.6 is release 1.3's layout.
 
 | Level | Release | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Cells |
 |---|---|---|---|---|---|---|---|
 | `ulf_group` | 1.2 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 13,487 |
 | `ulf_group` | 1.2 | placed | 7,544 | 3,761 | 6,934 | 3,274 | 21,513 |
-| `ulf_group` | 1.3 to 1.5 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 13,487 |
-| `ulf_group` | 1.3 to 1.5 | placed | 7,544 | 3,761 | 6,973 | 762 | 19,040 |
+| `ulf_group` | 1.3 to 1.6 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 13,487 |
+| `ulf_group` | 1.3 to 1.6 | placed | 7,544 | 3,761 | 6,973 | 762 | 19,040 |
 | `cesena_ulf` | 1.2 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
 | `cesena_ulf` | 1.2 | placed | 4,479 | 3,282 | 8,703 | 3,169 | 19,633 |
 | `cesena_ulf` | 1.3 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
@@ -83,6 +87,8 @@ partition of releases 1.4 and 1.5 is release 1.3's layout.
 | `cesena_ulf` | 1.4 | placed | 4,479 | 3,282 | 8,524 | 1,520 | 17,805 |
 | `cesena_ulf` | 1.5 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
 | `cesena_ulf` | 1.5 | placed | 4,479 | 3,282 | 8,529 | 1,520 | 17,810 |
+| `cesena_ulf` | 1.6 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
+| `cesena_ulf` | 1.6 | placed | 4,479 | 3,282 | 8,582 | 1,515 | 17,858 |
 | whole design | 1.2 | synthesis | | | | | 63,042 |
 | whole design | 1.2 | placed | | | | | 105,685 |
 | whole design | 1.3 | synthesis | | | | | 63,042 |
@@ -91,6 +97,8 @@ partition of releases 1.4 and 1.5 is release 1.3's layout.
 | whole design | 1.4 | placed | | | | | 93,965 |
 | whole design | 1.5 | synthesis | | | | | 63,042 |
 | whole design | 1.5 | placed | | | | | 93,970 |
+| whole design | 1.6 | synthesis | | | | | 63,042 |
+| whole design | 1.6 | placed | | | | | 94,018 |
 
 Release 1.3 placed 93,935 cells against 105,685 in release 1.2. Shared tie cells took 11,695 of the 16,265 tie
 cells (the ties of SRAM pins stay beside their macros), and the top's hold buffers fell from 818 to 325 once the
@@ -100,7 +108,9 @@ hold buffers appeared at global route, whose cause was not found. The top added 
 partitions' input transition limits. Release 1.4 places 30 more cells at the top: 61 more hold buffers, since
 the views now give the partitions' outputs as early as the top's clock makes them, and fewer fanout, slew and wire
 buffers on another clock tree. Release 1.5 gives 4 more clock pins a buffer of their own and has 1 more hold
-buffer. Flip-flops behind a clock gate: 86.8% in a partition, 38.0% at the top.
+buffer. Release 1.6, laid out again at the top, places 48 more cells there: 59 more long-wire and 17 more slew
+buffers, 12 fewer clock tree buffers, 13 fewer SRAM pin buffers, 12 fewer hold buffers and no clock pin with a
+buffer of its own. Flip-flops behind a clock gate: 86.8% in a partition, 38.0% at the top.
 
 ## Power
 
@@ -110,29 +120,41 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 | Level | Release | Clock tree | Registers | Combinational | SRAMs | Partitions | Leakage | Total |
 |---|---|---|---|---|---|---|---|---|
 | `ulf_group` | 1.2 | 13.0 | 13.4 | 4.3 | 14.8 | 0.0 | 0.007 | 45.5 |
-| `ulf_group` | 1.3 to 1.5 | 7.9 | 13.4 | 4.6 | 14.8 | 0.0 | 0.006 | 40.6 |
+| `ulf_group` | 1.3 to 1.6 | 7.9 | 13.4 | 4.6 | 14.8 | 0.0 | 0.006 | 40.6 |
 | `cesena_ulf` | 1.2 | 25.1 | 19.9 | 8.0 | 56.5 | 182.1 | 0.008 | 291.7 |
 | `cesena_ulf` | 1.3 | 24.6 | 20.0 | 7.4 | 56.5 | 162.5 | 0.007 | 271.0 |
 | `cesena_ulf` | 1.4 | 24.8 | 20.1 | 7.3 | 56.5 | 162.5 | 0.007 | 271.2 |
 | `cesena_ulf` | 1.5 | 24.8 | 20.2 | 7.3 | 56.5 | 162.5 | 0.007 | 271.3 |
+| `cesena_ulf` | 1.6 | 24.4 | 20.1 | 7.5 | 56.5 | 162.5 | 0.007 | 270.9 |
 
 ## Known limits
 
 - The views hold the top to each partition input's own transition limit, 95% of what the partition's constraints
   give at that pin, and the top's ECO buffers an input that passes 60% of it at slow or at fast. The worst input at
-  fast reads 0.089 of its 0.157 ns in release 1.5. The typical corner is not checked in the ECO; sign-off checks it.
-- The flat sessions read hold at +0.017 ns at fast, against +0.051 ns in the top's own sign-off through the views.
-  The views were written with release 1.3's clock transition at the fastest partition pin; the rest of the gap was
-  not taken apart.
+  fast reads 0.093 of its 0.156 ns in release 1.6. The typical corner is not checked in the ECO; sign-off checks it.
+- Up to release 1.5 the views were written from the flow's typical extraction at every corner, and the flat
+  sessions lost the capacitance on the partition's port nodes where OpenSTA joined the two levels' SPEF files
+  (`runs/cesena_ulf_11_view_extraction.rst`). Release 1.6's views read sign-off's extraction of their corner, and the
+  flat sessions one merged SPEF: both give the top worst setup +0.828 ns and hold +0.053 ns. Through the fast view,
+  hold behind the partition outputs reads at most 0.2 ps better than flat (`make check-view-hold`); at the channel
+  inputs the views read worse than flat. Setup through the slow view was compared with flat once, on release 1.5's
+  layouts: up to 15 ps better than flat at 18 of 1,172 ends, each with over 1.7 ns of slack; no check repeats it.
+- The ECO's first round repairs transitions with `repair_design` on sign-off's parasitics of the routed layout, in
+  which the nets that it makes have none; its second round resizes, on sign-off's extraction of the first round's
+  routing, the drivers of pins over 80% of their limit (release 1.6's first run failed at one SRAM pin without it).
+  The buffers that the second round adds at partition pins and register clock pins, and its hold buffers, have no
+  parasitics until sign-off extracts them, and sign-off is the only check on them.
 - A second build of release 1.4's commit, with a larger environment, gave the top another clock tree, and its
   sign-off failed the clock slew limit at one pin (188 ps at typical, `runs/release_1_4.rst`). Release 1.5's ECO
-  bounds such pins at 0.15 ns at slow; the same layout with it is signed off (99.0 ps). No clean build of release
-  1.5's commit with a larger environment was made, so the spread of its figures rests on three top layouts: setup
-  +0.512 to +0.553 ns, hold +0.051 to +0.052 ns, port skew 0.358 to 0.367 ns (`runs/release_1_5.rst`).
+  bounds register clock pins at 0.15 ns at slow, a figure that restates sign-off's 150 ps limit at typical by hand,
+  since that limit is the tool's own rule and in no file that the flow reads. Release 1.6's top was built twice,
+  on two clock trees (the second with a 40 kB larger environment, its sign-off limited to the layout and timing
+  groups): setup +0.828 and +0.914 ns, hold +0.053 and +0.050 ns, port skew 0.379 and 0.371 ns, clock slew 113.6
+  and 83.5 ps (`runs/release_1_6.rst`). No second clean build of the whole release was made.
 - The top's clock tree step orders some choices by memory address. The flow runs with address randomization off, so
   a rebuild from the same path repeats, but another checkout path or environment can give another top
   (`runs/cesena_ulf_09_repeatable_tree.rst`).
-- The whole design holds 93,970 cells as placed against the 74,000 that the requirements expect. What holds it
+- The whole design holds 94,018 cells as placed against the 74,000 that the requirements expect. What holds it
   above: the fanout limit of 8, which sign-off keeps on every net, so the mode and scan enables and the wide
   decoded nets need buffer trees (about 11,400 buffers from placement); one buffer at each switching port, which
   sign-off wants (4,300 with the 1,600 channel pins); the SRAM pin buffers (2,560); and the hold buffers at the
@@ -140,12 +162,13 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 - The partition's setup margin is +0.625 ns, against +0.926 ns in release 1.2, because each input now carries
   0.30 pF of top wire behind its driver; its worst paths start at inputs. Its clock slew at typical is 135.0 ps of
   150, against 70.3 ps with the `sg13g2_buf_16` tree.
-- The top's worst setup path in release 1.5 runs from the die's `scan_in[6]` to `u_group0/scan_in[2]` in func at
-  slow (+0.551 ns), a test input timed against its port budget. In release 1.3 the worst was the memory-test data
-  broadcast from `u_bist_collar.expected[0]` to the SRAMs' BIST data pins (+0.340 ns, 2.2 ns in release 1.2); why
-  that tree came out slower there was not found.
+- The top's worst setup path in release 1.6 runs between its own registers, from `u_sequencer.kind_valid[2]` to
+  `g_lane[1].u_lane.payload[16]` in func at slow (+0.828 ns). In release 1.5 it was the test input `scan_in[6]`
+  into `u_group0/scan_in[2]` (+0.551 ns), and in release 1.3 the memory-test data broadcast from
+  `u_bist_collar.expected[0]` to the SRAMs' BIST data pins (+0.340 ns, 2.2 ns in release 1.2); why that tree came
+  out slower there was not found.
 - The top's clock tree keeps `sg13g2_buf_16`; smaller buffers were not tried there, since its clock slew was 125 of
-  150 ps when that was decided (97.4 ps in release 1.5).
+  150 ps when that was decided (113.6 ps in release 1.6).
 - Sign-off, the flow, the views and the flat sessions read the platform's standard cells (Liberty 0.1.3). The
   kit's own copy (0.1.4) reads hold about 0.035 ns worse at fast on the paths into the partitions.
 
@@ -162,13 +185,13 @@ randomization off, since the top's clock tree step otherwise gives a different t
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through `signoff`, the partition's flow through placement with its checks, and `signoff --early` on both levels |
+| `make ci` | The test command: bench, coverage and mutants through `signoff`, the SPEF merge on its small case, the partition's flow through placement with its checks, and `signoff --early` on both levels |
 | `make bench` | The testbench's eight runs in Verilator |
 | `make receiver` | Every bench run's lane output decoded by a receiver written from the frame-format specification |
 | `make model` | The Murphi models (not in CI) |
 | `make LEVEL-STAGE` | One flow stage of `ulf_group` or `cesena_ulf` (synth, floorplan, gp, place, cts, route, final, eco, views) |
 | `make signoff` | Both levels from a clean checkout to their final databases, `signoff` on each in order (recording `runs/signoff.csv`), the own checks, the generated timing documents and the cell account |
-| `make checks` | The own checks: four-state reset simulation, scan shift, flat timing, clock report, TopMetal2 spacing, utilization |
+| `make checks` | The own checks: four-state reset simulation, scan shift, flat timing on one merged SPEF, views against flat, clock report, TopMetal2 spacing, utilization |
 | `make checks-selftest` | Each own check run on a bad input, to see it fail |
 | `make cell-account` | The cells that each stage adds at both levels, by source (also run by `make signoff`) |
 | `make port-launch` | The top's earliest launch into the partition's input pins at fast, after sign-off (also run by `make signoff`) |
