@@ -297,6 +297,13 @@ on the merged SPEF, gives the top's earliest launch at fast 0.112 ns after the p
 the channel inputs, 0.095 ns at the registered inputs and 0.197 ns at the test inputs, so the channel inputs'
 -0.03 ns leaves 0.14 ns.
 
+``make checks-selftest``, run on this build after the hand-off (14:42-14:55), saw every own check fail on its bad
+input, the three new ones among them: the flat sessions with each corner's partition SPEF broken (4 unannotated
+drivers), ``check-view-hold`` with the typical view in place of the fast one (1,172 endpoints over, up to
++0.654 ns) and ``write_view.tcl`` without an extraction (FLW-0997). ``make check-merge-spef`` ran inside ``make
+checks`` and sees its own failure on other capacitance units each time; it was seen to fail on a wrong expected
+file once, by hand.
+
 Hand-off
 --------
 
