@@ -88,18 +88,10 @@ check-flat-timing: check-merge-spef
 check-view-hold: check-merge-spef
 	$(PYTHON) scripts/view_hold.py
 
-# The flat SPEF merge on a small case: the expected file for a good pair, and a failure on other capacitance units
-MERGE_CASES := tests/cases/merge_spef
+# The flat SPEF merge on a small case that tests/cases/merge_spef_case.py writes: the expected merge of a good pair,
+# and a refusal of other capacitance units
 check-merge-spef:
-	mkdir -p build/checks/merge_spef
-	$(PYTHON) scripts/merge_spef.py --top $(MERGE_CASES)/top.spef --partition $(MERGE_CASES)/partition.spef \
-	  --instances u_p --out build/checks/merge_spef/merged.spef
-	grep -v '^//' $(MERGE_CASES)/expected.spef | diff - build/checks/merge_spef/merged.spef
-	@if $(PYTHON) scripts/merge_spef.py --top $(MERGE_CASES)/top.spef --partition $(MERGE_CASES)/partition_units.spef \
-	  --instances u_p --out build/checks/merge_spef/units.spef > build/checks/merge_spef/units.log 2>&1; then \
-	  echo "check-merge-spef: FAIL the merge took other capacitance units"; exit 1; fi
-	grep -q "^merge_spef: FAIL \*C_UNIT is '1 PF' in the top and '0.88 PF' in the partition" build/checks/merge_spef/units.log
-	@echo "check-merge-spef: PASS"
+	$(PYTHON) tests/cases/merge_spef_case.py build/checks/merge_spef
 
 check-clocks:
 	$(PYTHON) scripts/flat_sessions.py clock
@@ -120,6 +112,7 @@ checks-selftest:
 	$(PYTHON) scripts/flat_sessions.py timing --selftest-bad reference | grep "^flat_sessions: FAIL no reference pin for clk_word in .*cesena_ulf_func_fast_sta.tsv"
 	$(PYTHON) scripts/flat_sessions.py clock --selftest-bad | grep -m1 "over the 0.1 ns limit"
 	$(PYTHON) scripts/view_hold.py --selftest-bad | grep "^view_hold: FAIL .* endpoints hold more through the view than flat"
+	$(PYTHON) tests/cases/merge_spef_case.py build/checks/merge_spef/bad --selftest-bad | grep "^merge_spef_case: FAIL the merge differs"
 	$(PYTHON) scripts/flat_report.py --selftest-bad | grep "^flat_report: FAIL missing"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/pin_table.py --selftest-bad | grep "^pin_table: FAIL cesena_ulf: 400 pins matching"
 	$(PYTHON) scripts/tm2_spacing.py --selftest-bad | grep "^tm2_spacing: FAIL 3 TopMetal2"

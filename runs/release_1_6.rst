@@ -301,8 +301,10 @@ the channel inputs, 0.095 ns at the registered inputs and 0.197 ns at the test i
 input, the three new ones among them: the flat sessions with each corner's partition SPEF broken (4 unannotated
 drivers), ``check-view-hold`` with the typical view in place of the fast one (1,172 endpoints over, up to
 +0.654 ns) and ``write_view.tcl`` without an extraction (FLW-0997). ``make check-merge-spef`` ran inside ``make
-checks`` and sees its own failure on other capacitance units each time; it was seen to fail on a wrong expected
-file once, by hand.
+checks`` and sees its own failure on other capacitance units each time. After the release, its case files moved
+from committed SPEF files into ``tests/cases/merge_spef_case.py``, which writes them at run time and holds the
+expected merge; the merge it checks is the same file, and ``checks-selftest`` now runs it with a wrong expected
+capacitance, which fails.
 
 Hand-off
 --------
