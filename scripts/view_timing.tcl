@@ -1,16 +1,26 @@
-# Hold at fast of every top endpoint reached from a partition output, through the partition's timing view or flat
+# Top timing behind the partitions, through the partition's timing view or flat
 
-proc hold_fail {message} {
-  puts "view_hold: FAIL $message"
-  exit 1
-}
-
-foreach variable {VIEW_HOLD_SIDE VIEW_HOLD_TSV} {
+foreach variable {VIEW_CHECK VIEW_DELAY VIEW_SIDE VIEW_TSV} {
   if {![info exists ::env($variable)]} {
-    hold_fail "$variable is not set"
+    puts "view_timing: FAIL $variable is not set"
+    exit 1
   }
 }
-set side $::env(VIEW_HOLD_SIDE)
+set check $::env(VIEW_CHECK)
+proc view_fail {message} {
+  puts "$::check: FAIL $message"
+  exit 1
+}
+set delay $::env(VIEW_DELAY)
+if {$delay eq "min"} {
+  set kind hold
+} elseif {$delay eq "max"} {
+  set kind setup
+} else {
+  view_fail "VIEW_DELAY is $delay, not min or max"
+}
+
+set side $::env(VIEW_SIDE)
 if {$side eq "flat"} {
   # The flat design, as the flat sessions load it
   source [file join [file dirname [file normalize [info script]]] flat_load.tcl]
@@ -18,23 +28,23 @@ if {$side eq "flat"} {
   # The top with the partition's view of the corner, on the top's own netlist and parasitics
   set root [file dirname [file dirname [file normalize [info script]]]]
   source $root/flow/common/corner_libs.tcl
-  foreach variable {VIEW_HOLD_LIB VIEW_HOLD_TOP_NETLIST VIEW_HOLD_TOP_SPEF FLAT_MODE FLAT_CORNER} {
+  foreach variable {VIEW_LIB VIEW_TOP_NETLIST VIEW_TOP_SPEF FLAT_MODE FLAT_CORNER} {
     if {![info exists ::env($variable)]} {
-      hold_fail "$variable is not set"
+      view_fail "$variable is not set"
     }
   }
-  foreach path [concat [ulf_corner_libs $::env(FLAT_CORNER)] [list $::env(VIEW_HOLD_LIB)]] {
+  foreach path [concat [ulf_corner_libs $::env(FLAT_CORNER)] [list $::env(VIEW_LIB)]] {
     if {![file isfile $path]} {
-      hold_fail "missing $path"
+      view_fail "missing $path"
     }
     read_liberty $path
   }
-  puts "view_hold: view $::env(VIEW_HOLD_LIB)"
-  read_verilog $::env(VIEW_HOLD_TOP_NETLIST)
+  puts "$check: view $::env(VIEW_LIB)"
+  read_verilog $::env(VIEW_TOP_NETLIST)
   if {![link_design cesena_ulf]} {
-    hold_fail "the top does not link"
+    view_fail "the top does not link"
   }
-  read_spef $::env(VIEW_HOLD_TOP_SPEF)
+  read_spef $::env(VIEW_TOP_SPEF)
   foreach {variable global} {FLAT_WORD_REFERENCE ::ulf_word_reference FLAT_SC_REFERENCE ::ulf_sc_reference} {
     if {[info exists ::env($variable)]} {
       set $global $::env($variable)
@@ -44,7 +54,7 @@ if {$side eq "flat"} {
   read_sdc $root/constraints/cesena_ulf_$::env(FLAT_MODE).sdc
   set_propagated_clock [all_clocks]
 } else {
-  hold_fail "VIEW_HOLD_SIDE is $side, not flat or view"
+  view_fail "VIEW_SIDE is $side, not flat or view"
 }
 
 # Output pins of the four instances, as hierarchical pins flat and as macro pins through the view
@@ -57,16 +67,16 @@ foreach instance {u_group0 u_group1 u_group2 u_group3} {
   }
 }
 if {[llength $outputs] == 0} {
-  hold_fail "no partition output pins"
+  view_fail "no partition output pins"
 }
 
-# Worst hold path to each endpoint through them, with its data arrival and capture clock arrival
-set ends [find_timing_paths -path_delay min -through $outputs -group_path_count 1000000 -endpoint_path_count 1 \
+# Worst path to each endpoint through them, with its data arrival and capture clock arrival
+set ends [find_timing_paths -path_delay $delay -through $outputs -group_path_count 1000000 -endpoint_path_count 1 \
   -sort_by_slack]
 if {[llength $ends] == 0} {
-  hold_fail "no hold path leaves a partition"
+  view_fail "no $kind path leaves a partition"
 }
-set out [open $::env(VIEW_HOLD_TSV) w]
+set out [open $::env(VIEW_TSV) w]
 puts $out [join {endpoint startpoint slack arrival clock_arrival} "\t"]
 foreach end $ends {
   set clock_path [$end target_clk_path]
@@ -75,4 +85,4 @@ foreach end $ends {
     [format %.4f [expr {[$clock_path arrival] * 1e9}]]] "\t"]
 }
 close $out
-puts "view_hold: $side, [llength $outputs] partition output pins, [llength $ends] hold ends in $::env(VIEW_HOLD_TSV)"
+puts "$check: $side, [llength $outputs] partition output pins, [llength $ends] $kind ends in $::env(VIEW_TSV)"
