@@ -87,6 +87,9 @@ merged file from the hand-off SPEFs, as in ``python3 scripts/merge_spef.py --top
 --partition ulf_group_fast_1p32V_m40C.spef --instances u_group0 u_group1 u_group2 u_group3 --out flat.spef``.
 The partition's fast view gives hold at the top's endpoints behind the partition outputs within 7.7 ps below and
 0.2 ps above the flat design in release 1.6, which ``make check-view-hold`` checks on every build.
+Its slow view gives setup there within 0.7 ps below and 13 ps above the flat design in release 1.6, which
+``make check-view-setup`` checks. The 13 ps is at ``scan_out[7]``, where a weak partition driver sees a long top
+net, and has 1.69 ns of slack.
 
 Clocks and resets
 -----------------

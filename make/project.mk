@@ -6,7 +6,8 @@ SIGNOFF_RECORD ?= --record
 HANDOFF := $(CURDIR)/build/handoff
 
 .PHONY: receiver flat-docs cell-account port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
-  check-clocks check-tm2 check-utilization signoff signoff-group signoff-top handoff ci ci-signoff ci-floorplan ci-early
+  check-view-setup check-clocks check-tm2 check-utilization signoff signoff-group signoff-top handoff \
+  ci ci-signoff ci-floorplan ci-early
 
 # Testbench runs in Verilator
 bench:
@@ -73,7 +74,7 @@ model:
 	bash model/murphi/run.sh
 
 # Own checks of what the sign-off tool does not measure
-checks: check-reset check-scan check-flat-timing check-view-hold check-clocks check-tm2 check-utilization
+checks: check-reset check-scan check-flat-timing check-view-hold check-view-setup check-clocks check-tm2 check-utilization
 
 check-reset:
 	$(PYTHON) scripts/reset_xcheck/run.py
@@ -87,6 +88,10 @@ check-flat-timing: check-merge-spef
 # Hold at the top through the partition's fast view against flat, at every endpoint reached from a partition output
 check-view-hold: check-merge-spef
 	$(PYTHON) scripts/view_hold.py
+
+# Setup at the top through the partition's slow view against flat, at every endpoint reached from a partition output
+check-view-setup: check-merge-spef
+	$(PYTHON) scripts/view_setup.py
 
 # The flat SPEF merge on a small case that tests/cases/merge_spef_case.py writes: the expected merge of a good pair,
 # and a refusal of other capacitance units
@@ -112,6 +117,7 @@ checks-selftest:
 	$(PYTHON) scripts/flat_sessions.py timing --selftest-bad reference | grep "^flat_sessions: FAIL no reference pin for clk_word in .*cesena_ulf_func_fast_sta.tsv"
 	$(PYTHON) scripts/flat_sessions.py clock --selftest-bad | grep -m1 "over the 0.1 ns limit"
 	$(PYTHON) scripts/view_hold.py --selftest-bad | grep "^view_hold: FAIL .* endpoints hold more through the view than flat"
+	$(PYTHON) scripts/view_setup.py --selftest-bad | grep "^view_setup: FAIL .* endpoints have more setup slack through the view than flat"
 	$(PYTHON) tests/cases/merge_spef_case.py build/checks/merge_spef/bad --selftest-bad | grep "^merge_spef_case: FAIL the merge differs"
 	$(PYTHON) scripts/flat_report.py --selftest-bad | grep "^flat_report: FAIL missing"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/pin_table.py --selftest-bad | grep "^pin_table: FAIL cesena_ulf: 400 pins matching"

@@ -137,9 +137,9 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   (`runs/cesena_ulf_11_view_extraction.rst`). Release 1.6's views read sign-off's extraction of their corner, and the
   flat sessions one merged SPEF: both give the top worst setup +0.828 ns and hold +0.053 ns. Through the fast view,
   hold behind the partition outputs reads at most 0.2 ps better than flat (`make check-view-hold`); at the channel
-  inputs the views read worse than flat. Setup through the slow view was compared with flat once, on release 1.5's
-  layouts: up to 15 ps better than flat, and more than 5 ps better at 18 of 1,172 ends, each with over 1.7 ns of
-  slack; no check repeats it.
+  inputs the fast view reads worse than flat. Through the slow view, setup behind the partition outputs reads on
+  release 1.6's layouts at most 13 ps better than flat, at `scan_out[7]` with 1.69 ns of slack, and more than 5 ps
+  better at 6 of 1,172 ends (`make check-view-setup`, which allows 20 ps).
 - The ECO's first round repairs transitions with `repair_design` on sign-off's parasitics of the routed layout, in
   which the nets that it makes have none; its second round resizes, on sign-off's extraction of the first round's
   routing, the drivers of pins over 80% of their limit (release 1.6's first run failed at one SRAM pin without it).
