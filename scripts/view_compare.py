@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import math
 import os
 import statistics
 import subprocess
@@ -16,6 +17,7 @@ import flat_sessions  # noqa: E402
 
 CORNER_NAMES = {"slow": "slow", "typ": "typical", "fast": "fast"}
 END_COLUMNS = {"endpoint", "startpoint", "slack", "arrival", "clock_arrival"}
+INPUT_COLUMNS = {"pin", "slack"}
 
 
 @dataclass
@@ -27,6 +29,7 @@ class Check:
     tolerance: float
     min_ends: int
     more: str
+    min_inputs: int = 0
     mode: str = "func"
 
 
@@ -96,12 +99,16 @@ def run(check, description):
     # Time both sides at once, one thread each
     def session(side):
         tsv = build / f"{side}.tsv"
-        tsv.unlink(missing_ok=True)
+        pins = build / f"{side}_inputs.tsv"
+        side_env = dict(env, VIEW_SIDE=side, VIEW_TSV=str(tsv))
+        if check.min_inputs:
+            side_env["VIEW_INPUTS_TSV"] = str(pins)
+        for path in (tsv, pins):
+            path.unlink(missing_ok=True)
         try:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                      str(ROOT / "scripts/view_timing.tcl")],
-                                    env=dict(env, VIEW_SIDE=side, VIEW_TSV=str(tsv)), capture_output=True,
-                                    text=True, timeout=3600)
+                                    env=side_env, capture_output=True, text=True, timeout=3600)
             output, code = result.stdout + result.stderr, result.returncode
         except subprocess.TimeoutExpired:
             output, code = f"{check.name}: FAIL time-out\n", 1
@@ -109,11 +116,12 @@ def run(check, description):
         done = [line for line in output.splitlines() if line.startswith(f"{check.name}: ")]
         for line in done:
             say(line.removeprefix(f"{check.name}: "))
-        return code == 0 and tsv.is_file() and not any("FAIL" in line for line in done), tsv
+        written = tsv.is_file() and (pins.is_file() or not check.min_inputs)
+        return code == 0 and written and not any("FAIL" in line for line in done), tsv, pins
 
     with ThreadPoolExecutor(max_workers=2) as pool:
         results = dict(zip(("view", "flat"), pool.map(session, ("view", "flat"))))
-    for side, (passed, _) in results.items():
+    for side, (passed, _, _) in results.items():
         if not passed:
             finish(False, f"the {side} session failed, log in {build / (side + '.log')}")
     view_ends = {row["endpoint"]: row for row in read_rows(results["view"][1], END_COLUMNS, f"{check.kind} ends")}
@@ -133,6 +141,22 @@ def run(check, description):
     gaps = [row[0] for row in rows]
     over = [row for row in rows if row[0] > check.tolerance]
 
+    # View less flat at each partition input pin that is constrained both ways, worst first
+    pin_rows = []
+    if check.min_inputs:
+        slacks = {}
+        for side in ("view", "flat"):
+            slacks[side] = {row["pin"]: float(row["slack"])
+                            for row in read_rows(results[side][2], INPUT_COLUMNS, "input pins")}
+            slacks[side] = {pin: slack for pin, slack in slacks[side].items() if math.isfinite(slack)}
+        checked = sorted(set(slacks["view"]) & set(slacks["flat"]))
+        if len(checked) < check.min_inputs:
+            finish(False, f"{len(checked)} partition input pins timed both ways, fewer than {check.min_inputs}")
+        pin_rows = sorted(((slacks["view"][pin] - slacks["flat"][pin], slacks["view"][pin], slacks["flat"][pin], pin)
+                           for pin in checked), reverse=True)
+    pin_gaps = [row[0] for row in pin_rows]
+    pins_over = [row for row in pin_rows if row[0] > check.tolerance]
+
     summary = build / "summary.txt"
     with open(summary, "w") as out:
         out.write(f"{check.kind.capitalize()} at {check.corner} in {check.mode} through the partition's view against "
@@ -146,8 +170,24 @@ def run(check, description):
         out.write("gap      arrival  clock    view     flat     endpoint\n")
         for row in rows[:10]:
             out.write(f"{row[0]:+.4f}  {row[1]:+.4f}  {row[2]:+.4f}  {row[3]:+.4f}  {row[4]:+.4f}  {row[5]}\n")
+        if pin_rows:
+            out.write(f"\n{check.kind.capitalize()} at the {len(pin_rows)} partition input pins constrained both "
+                      f"ways, through the view at the pin's check and flat at the worst leaf pin behind it\n")
+            out.write(f"view less flat, ns: median {statistics.median(pin_gaps):+.4f}, lowest {min(pin_gaps):+.4f}, "
+                      f"highest {max(pin_gaps):+.4f}; {len(pins_over)} above +{check.tolerance:.3f}\n")
+            out.write(f"worst {check.kind}: view {min(row[1] for row in pin_rows):+.4f}, "
+                      f"flat {min(row[2] for row in pin_rows):+.4f}\n\n")
+            out.write("gap      view     flat     pin\n")
+            for row in pin_rows[:10]:
+                out.write(f"{row[0]:+.4f}  {row[1]:+.4f}  {row[2]:+.4f}  {row[3]}\n")
     print(summary.read_text(), end="")
     if over:
         finish(False, f"{len(over)} endpoints {check.more} through the view than flat by over {check.tolerance} ns, "
                       f"highest {over[0][0]:+.4f} at {over[0][5]}")
+    if pins_over:
+        finish(False, f"{len(pins_over)} partition input pins {check.more} through the view than flat by over "
+                      f"{check.tolerance} ns, highest {pins_over[0][0]:+.4f} at {pins_over[0][3]}")
+    if pin_rows:
+        finish(True, f"{len(common)} endpoints and {len(pin_rows)} partition input pins, the view at most "
+                     f"{max(gaps):+.4f} and {max(pin_gaps):+.4f} ns above flat, table in {summary}")
     finish(True, f"{len(common)} endpoints, the view at most {max(gaps):+.4f} ns above flat, table in {summary}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The partition's slow view against the flat design: setup at every top endpoint reached from a partition output"""
+"""The partition's slow view against the flat design: setup behind the partition outputs and at its inputs"""
 
 import sys
 from pathlib import Path
@@ -16,7 +16,10 @@ CHECK = view_compare.Check(
     # on release 1.5's, with 1.7 ns of slack. The fast view in its place reads 1.4 to 2.2 ns better.
     tolerance=0.020,
     # The partitions' outputs reach 1,172 top endpoints; far fewer means the sessions missed them
-    min_ends=1000)
+    min_ends=1000,
+    # The view checks 489 inputs of each instance; clk_word has no check and three test inputs are unconstrained.
+    # The tolerance above holds there too, which release 1.6's views miss at every pin (+22 ps to +1.85 ns).
+    min_inputs=1900)
 
 if __name__ == "__main__":
     view_compare.run(CHECK, __doc__.splitlines()[0])

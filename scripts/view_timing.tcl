@@ -57,12 +57,16 @@ if {$side eq "flat"} {
   view_fail "VIEW_SIDE is $side, not flat or view"
 }
 
-# Output pins of the four instances, as hierarchical pins flat and as macro pins through the view
+# Pins of the four instances, as hierarchical pins flat and as macro pins through the view
 set outputs {}
+set inputs {}
 foreach instance {u_group0 u_group1 u_group2 u_group3} {
   foreach pin [get_pins $instance/*] {
-    if {[get_property $pin direction] eq "output"} {
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
       lappend outputs $pin
+    } elseif {$direction eq "input"} {
+      lappend inputs $pin
     }
   }
 }
@@ -85,4 +89,44 @@ foreach end $ends {
     [format %.4f [expr {[$clock_path arrival] * 1e9}]]] "\t"]
 }
 close $out
-puts "$check: $side, [llength $outputs] partition output pins, [llength $ends] $kind ends in $::env(VIEW_TSV)"
+set done "$side, [llength $outputs] partition output pins, [llength $ends] $kind ends in $::env(VIEW_TSV)"
+
+# Worst slack at each partition input pin where asked. Through the view it is the pin's own check, so pins that
+# have none (clk_word) are left out. Flat it is the worst of the leaf pins inside the instance on the pin's net,
+# because a hierarchical pin carries no slack itself.
+if {[info exists ::env(VIEW_INPUTS_TSV)]} {
+  if {[llength $inputs] == 0} {
+    view_fail "no partition input pins"
+  }
+  set slacks {}
+  if {$side eq "view"} {
+    foreach end [find_timing_paths -path_delay $delay -to $inputs -group_path_count 1000000 -endpoint_path_count 1] {
+      dict set slacks [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    }
+  } else {
+    foreach pin $inputs {
+      set instance [get_full_name [$pin instance]]
+      set slack INF
+      set loads [[$pin net] connected_pin_iterator]
+      while {[$loads has_next]} {
+        set load [$loads next]
+        if {[$load is_leaf] && [string first $instance/ [get_full_name $load]] == 0} {
+          set load_slack [get_property $load slack_$delay]
+          if {$slack eq "INF" || ($load_slack ne "INF" && $load_slack < $slack)} {
+            set slack $load_slack
+          }
+        }
+      }
+      $loads finish
+      dict set slacks [get_full_name $pin] $slack
+    }
+  }
+  set out [open $::env(VIEW_INPUTS_TSV) w]
+  puts $out [join {pin slack} "\t"]
+  dict for {pin slack} $slacks {
+    puts $out "$pin\t$slack"
+  }
+  close $out
+  append done ", [dict size $slacks] of [llength $inputs] partition input pins in $::env(VIEW_INPUTS_TSV)"
+}
+puts "$check: $done"

@@ -139,7 +139,10 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   hold behind the partition outputs reads at most 0.2 ps better than flat (`make check-view-hold`); at the channel
   inputs the fast view reads worse than flat. Through the slow view, setup behind the partition outputs reads on
   release 1.6's layouts at most 13 ps better than flat, at `scan_out[7]` with 1.69 ns of slack, and more than 5 ps
-  better at 6 of 1,172 ends (`make check-view-setup`, which allows 20 ps).
+  better at 6 of 1,172 ends (`make check-view-setup`, which allows 20 ps). At the 1,956 checked partition inputs
+  the slow view reads setup 22 to 116 ps better than flat, more where the top delivers a slower transition at the
+  pin, and 1.85 ns better at `rst_word_n`, whose max-delay path ends at a check that takes the partition's clock
+  latency. The check fails there on release 1.6's build.
 - The ECO's first round repairs transitions with `repair_design` on sign-off's parasitics of the routed layout, in
   which the nets that it makes have none; its second round resizes, on sign-off's extraction of the first round's
   routing, the drivers of pins over 80% of their limit (release 1.6's first run failed at one SRAM pin without it).
