@@ -90,7 +90,7 @@ The partition's fast view gives hold at the top's endpoints behind the partition
 Its slow view gives setup there within 0.7 ps below and 13 ps above the flat design in release 1.6, which
 ``make check-view-setup`` checks. The 13 ps is at ``scan_out[7]``, where a weak partition driver sees a long top
 net, and has 1.69 ns of slack. At the partition inputs the slow view reads setup 22 to 116 ps better than flat, and
-1.85 ns better at ``rst_word_n``, so the check fails there in release 1.6.
+1.85 ns better at ``rst_word_n``, so ``make check-view-setup-inputs`` fails there in release 1.6.
 
 Clocks and resets
 -----------------

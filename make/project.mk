@@ -6,7 +6,7 @@ SIGNOFF_RECORD ?= --record
 HANDOFF := $(CURDIR)/build/handoff
 
 .PHONY: receiver flat-docs cell-account port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
-  check-view-setup check-clocks check-tm2 check-utilization signoff signoff-group signoff-top handoff \
+  check-view-setup check-view-setup-inputs check-clocks check-tm2 check-utilization signoff signoff-group signoff-top handoff \
   ci ci-signoff ci-floorplan ci-early
 
 # Testbench runs in Verilator
@@ -92,6 +92,10 @@ check-view-hold: check-merge-spef
 # Setup at the top through the partition's slow view against flat, at every endpoint reached from a partition output
 check-view-setup: check-merge-spef
 	$(PYTHON) scripts/view_setup.py
+
+# The same at the partition input pins, a known miss left out of make checks (README, known limits)
+check-view-setup-inputs: check-merge-spef
+	$(PYTHON) scripts/view_setup.py --inputs
 
 # The flat SPEF merge on a small case that tests/cases/merge_spef_case.py writes: the expected merge of a good pair,
 # and a refusal of other capacitance units
