@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_RECORD ?= --record
 HANDOFF := $(CURDIR)/build/handoff
 
-.PHONY: receiver flat-docs cell-account port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
+.PHONY: base-digest receiver flat-docs cell-account port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
   check-view-setup check-view-setup-inputs check-clocks check-tm2 check-utilization signoff signoff-group signoff-top handoff \
   ci ci-signoff ci-floorplan ci-early
 
@@ -69,6 +69,14 @@ port-launch:
 	  sta -no_init -no_splash -threads 4 -exit scripts/port_launch.tcl || exit 1; \
 	done
 
+# Digest of each level's base layers in its final GDS, against which a metal-only change is held
+PYTHON_EXE ?= python3
+base-digest:
+	for level in $(LEVELS); do \
+	  $(PYTHON_EXE) scripts/base_digest.py $(FLOW_WORK)/$$level/results/ihp-sg13g2/$$level/eco/6_final.gds --top $$level \
+	    --out build/checks/base_digest/$$level.json || exit 1; \
+	done
+
 # Murphi models of the readout credits and the interleaver pipelines (needs the rumur package, not run in CI)
 model:
 	bash model/murphi/run.sh
@@ -124,6 +132,8 @@ checks-selftest:
 	$(PYTHON) scripts/view_setup.py --selftest-bad | grep "^view_setup: FAIL .* endpoints have more setup slack through the view than flat"
 	$(PYTHON) tests/cases/merge_spef_case.py build/checks/merge_spef/bad --selftest-bad | grep "^merge_spef_case: FAIL the merge differs"
 	$(PYTHON) scripts/flat_report.py --selftest-bad | grep "^flat_report: FAIL missing"
+	$(PYTHON_EXE) scripts/base_digest.py $(FLOW_WORK)/ulf_group/results/ihp-sg13g2/ulf_group/eco/6_final.gds --selftest-bad \
+	  | grep "^base_digest: FAIL base layers differ"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/pin_table.py --selftest-bad | grep "^pin_table: FAIL cesena_ulf: 400 pins matching"
 	$(PYTHON) scripts/tm2_spacing.py --selftest-bad | grep "^tm2_spacing: FAIL 3 TopMetal2"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/utilization.py --selftest-bad | grep "is 45.00 um, over 30.0 um"
