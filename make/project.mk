@@ -6,8 +6,8 @@ SIGNOFF_RECORD ?= --record
 HANDOFF := $(CURDIR)/build/handoff
 
 .PHONY: base-digest receiver flat-docs cell-account port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
-  check-view-setup check-view-setup-inputs check-clocks check-tm2 check-utilization signoff signoff-group signoff-top handoff \
-  ci ci-signoff ci-floorplan ci-early
+  check-view-setup check-view-setup-inputs check-clocks check-tm2 check-utilization compare-builds signoff signoff-group signoff-top \
+  handoff ci ci-signoff ci-floorplan ci-early
 
 # Testbench runs in Verilator
 bench:
@@ -119,6 +119,14 @@ check-tm2:
 check-utilization:
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/utilization.py
 
+# Two builds of one commit compared stage by stage at both levels, as in make compare-builds OTHER=FOLDER, where
+# COMPARE_LEVELS can name one level and COMPARE_FIRST another first build
+COMPARE_FIRST ?= build
+COMPARE_LEVELS ?= $(LEVELS)
+compare-builds:
+	@test -n "$(OTHER)" || { echo "compare_builds: FAIL name the other build folder with OTHER="; exit 1; }
+	$(PYTHON) scripts/compare_builds.py --first $(COMPARE_FIRST) --other $(OTHER) --levels $(COMPARE_LEVELS)
+
 # Show each own check failing on its bad input
 VIEW_SPEF_DIR = $(FLOW_WORK)/ulf_group/view_parasitics/parasitics
 checks-selftest:
@@ -136,6 +144,8 @@ checks-selftest:
 	  | grep "^base_digest: FAIL base layers differ"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/pin_table.py --selftest-bad | grep "^pin_table: FAIL cesena_ulf: 400 pins matching"
 	$(PYTHON) scripts/tm2_spacing.py --selftest-bad | grep "^tm2_spacing: FAIL 3 TopMetal2"
+	$(PYTHON) scripts/compare_builds.py --selftest-bad \
+	  | grep "^compare_builds: FAIL 2 different, 1 missing of 3 stages, first differing stage ulf_group base/3_place.odb"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/utilization.py --selftest-bad | grep "is 45.00 um, over 30.0 um"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_views.py --level ulf_group --views $(FLOW_WORK)/ulf_group/views \
 	  --selftest-bad | grep "ERROR LEF ulf_group.lef: pin .* has Metal"

@@ -199,6 +199,7 @@ randomization off, since the top's clock tree step otherwise gives a different t
 | `make checks` | The own checks: four-state reset simulation, scan shift, flat timing on one merged SPEF, views against flat, clock report, TopMetal2 spacing, utilization |
 | `make checks-selftest` | Each own check run on a bad input, to see it fail |
 | `make cell-account` | The cells that each stage adds at both levels, by source (also run by `make signoff`) |
+| `make compare-builds OTHER=FOLDER` | Two builds of one commit compared stage by stage at both levels (DEF of every database, GDS, netlists and views), with a table in `build/checks/compare_builds` |
 | `make port-launch` | The top's earliest launch into the partition's input pins at fast, after sign-off (also run by `make signoff`) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff`, each checked against its database |
 
