@@ -22,7 +22,7 @@ repair_design -slew_margin 20 -cap_margin 30
 set_case_analysis 0 [get_ports {test_mode mbist_en}]
 
 # Drive the partition inputs whose transition passes the partition's own limit from buffers beside the pins
-ulf_sharpen_partition_inputs
+ulf_sharpen_partition_inputs {slow fast}
 
 # Latest arrival of a rising clk_word edge at a pin over the corners, so at the slow corner
 proc ulf_arrival {pin} {

@@ -32,22 +32,22 @@ proc ulf_corner_slew {pin corner} {
   return $worst
 }
 
-# Drive each partition input whose transition at slow or at fast passes 60% of the pin's own limit in the
+# Drive each partition input whose transition at any of the given corners passes 60% of the pin's own limit in the
 # partition's view of that corner from an sg13g2_buf_16 beside the pin. A long top wire into a pin keeps much of its
 # transition at fast, where the limit is 41% of the slow one: one pin at 72% of its slow limit passed its fast limit
-# (release 1.3). The repair of the flow and of the ECO, in sessions of two corners, does not act on the views' pin
-# limits, and a pin whose net the partition leaves unbuffered (a mode input under case analysis) has a large
-# capacitance.
-proc ulf_sharpen_partition_inputs {} {
+# (release 1.3). The repair of the flow and of the ECO does not act on the views' pin limits, and a pin whose net the
+# partition leaves unbuffered (a mode input under case analysis) has a large capacitance.
+proc ulf_sharpen_partition_inputs {corners} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set views [file dirname $::env(ULF_GROUP_LIB_SLOW)]
   set limits [dict create]
-  foreach corner {slow fast} {
+  foreach corner $corners {
     dict set limits $corner [ulf_view_limits $views/ulf_group_$corner.lib]
   }
   set step [expr {round(4.0 * $units)}]
   set sharpened 0
+  set worst [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ulf_group"} {
       continue
@@ -60,11 +60,18 @@ proc ulf_sharpen_partition_inputs {} {
       }
       set pin [sta::find_pin [$inst getName]/$port]
       set ratio 0.0
-      foreach corner {slow fast} {
+      set shares {}
+      foreach corner $corners {
         if {![dict exists $limits $corner $port]} {
           utl::error FLW 953 "The $corner view gives $port no transition limit."
         }
-        set ratio [expr {max($ratio, [ulf_corner_slew $pin $corner] / [dict get $limits $corner $port])}]
+        set limit [dict get $limits $corner $port]
+        set share [expr {[ulf_corner_slew $pin $corner] / $limit}]
+        set ratio [expr {max($ratio, $share)}]
+        lappend shares [format "%.1f%% at %s" [expr {100.0 * $share}] $corner]
+        if {![dict exists $worst $corner] || $share > [lindex [dict get $worst $corner] 0]} {
+          dict set worst $corner [list $share $limit [get_full_name $pin]]
+        }
       }
       if {$ratio <= 0.6} {
         continue
@@ -83,7 +90,13 @@ proc ulf_sharpen_partition_inputs {} {
       insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_16 -buffer_name eco_pin_slew -net_name eco_pin_sharpened \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
       incr sharpened
+      puts "eco: [get_full_name $pin] buffered, [join $shares {, }] of its limit"
     }
   }
-  puts "eco: $sharpened partition inputs over 60% of their transition limit at slow or fast given a buffer beside the pin"
+  dict for {corner found} $worst {
+    lassign $found share limit name
+    puts [format "eco: worst partition input at %s before buffering is %s, %.3f ns of its %.3f ns limit (%.1f%%)" $corner $name \
+      [expr {$share * $limit}] $limit [expr {100.0 * $share}]]
+  }
+  puts "eco: $sharpened partition inputs over 60% of their transition limit at [join $corners {, }] given a buffer beside the pin"
 }

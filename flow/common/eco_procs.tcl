@@ -221,15 +221,16 @@ proc ulf_route_changes {state report passes antenna_rounds} {
   global_connect
 }
 
-# Libraries of both corners, the database and sign-off's parasitics of the routed layout
-proc ulf_eco_load {odb sdc extra_slow extra_fast {corners {slow fast}}} {
+# Libraries of the corners, the database and sign-off's parasitics of the routed layout
+proc ulf_eco_load {odb sdc extra_slow extra_fast {corners {slow fast}} {extra_typ {}}} {
   set kit $::env(PLATFORM_DIR)/lib
   set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
   set sram RM_IHPSG13_2P_256x32_c2_bm_bist
-  set cells [dict create slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib]
-  set srams [dict create slow ${sram}_slow_1p08V_125C.lib fast ${sram}_fast_1p32V_m55C.lib]
-  set extra [dict create slow $extra_slow fast $extra_fast]
-  set spefs [dict create slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef]
+  set cells [dict create slow sg13g2_stdcell_slow_1p08V_125C.lib typ sg13g2_stdcell_typ_1p20V_25C.lib \
+    fast sg13g2_stdcell_fast_1p32V_m40C.lib]
+  set srams [dict create slow ${sram}_slow_1p08V_125C.lib typ ${sram}_typ_1p20V_25C.lib fast ${sram}_fast_1p32V_m55C.lib]
+  set extra [dict create slow $extra_slow typ $extra_typ fast $extra_fast]
+  set spefs [dict create slow slow_1p08V_125C.spef typ typ_1p20V_25C.spef fast fast_1p32V_m40C.spef]
   define_corners {*}$corners
   foreach corner $corners {
     read_liberty -corner $corner $kit/[dict get $cells $corner]
