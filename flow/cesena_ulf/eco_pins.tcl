@@ -5,8 +5,8 @@ source $::env(ULF_ROOT)/flow/cesena_ulf/partition_pins.tcl
 source $::env(ULF_ROOT)/flow/cesena_ulf/clock_pins.tcl
 source $::env(ULF_ROOT)/flow/cesena_ulf/slew_drivers.tcl
 
-# Load the typical corner too, which sign-off judges as well: the partitions' input limits there are 61% of the slow
-# ones, and the first round's sessions hold slow and fast alone
+# Load the typical corner too, since sign-off judges it and the first round's sessions hold slow and fast alone. A
+# partition input that passes 60% of its limit there can stay under it at slow and at fast.
 set views [file dirname $::env(ULF_GROUP_LIB_SLOW)]
 ulf_eco_load $::env(ULF_ECO_DIR)/$::env(ULF_ECO_INPUT).odb $::env(ULF_FLOW_SDC) [list $views/ulf_group_slow.lib] \
   [list $views/ulf_group_fast.lib] {slow typ fast} [list $views/ulf_group_typ.lib]
