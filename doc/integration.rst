@@ -169,11 +169,13 @@ The budget of at least 0.37 ns at slow lies well above the median pin (0.06 ns) 
 the pins saw in release 1.2, before the top was held to it. The 5% below the partition's own transitions was set
 while the views were written from the flow's extraction, against which sign-off's fast extraction gave the inputs
 up to 3.6% less transition; the views now read sign-off's extraction of each corner, and the 5% stays as a margin.
-The top's ECO buffers every partition input whose transition passes 60% of its limit at slow or at fast
-(``flow/cesena_ulf/partition_pins.tcl``). The load that gives it also delays the partition's first gate behind each
-input, which is where the partition's worst setup paths now start (+0.625 ns in release 1.3, against +0.926 ns with
-the bare driver). The ``clk_word`` load gives 26% to 43% more transition than the top delivered at its four clock
-pins in release 1.2, with the pin loaded by the whole clock net.
+The top's ECO buffers every partition input whose transition passes 60% of its limit at slow or at fast, and in its
+second round at typical too (``flow/cesena_ulf/partition_pins.tcl``). Slow and fast do not bound typical here, since
+on release 1.6's first round one input read 60.4% of its limit at typical, 59.6% at slow and 54.8% at fast. The load
+that gives it also delays the partition's first gate behind each input, which is where the partition's worst setup
+paths now start (+0.625 ns in release 1.3, against +0.926 ns with the bare driver). The ``clk_word`` load gives 26%
+to 43% more transition than the top delivered at its four clock pins in release 1.2, with the pin loaded by the whole
+clock net.
 
 The arrival window of ``clk_word`` at the four partitions is not a partition constraint, because a latency that is
 common to a partition's registers cancels in every budget. The top holds it through its own port-skew check, which

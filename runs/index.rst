@@ -237,3 +237,12 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - 0
      - 0 router, 0 deck
      - 401,097 (partition), 409,510 (top)
+   * - :doc:`cesena_ulf_12_eco_resize_checks`
+     - ``cesena_ulf``
+     - ECO second round again on release 1.6's first round, with checks on each resize and typical at partition pins
+     - +0.828
+     - 0.000
+     - +0.053
+     - not measured
+     - 0 router, deck not run
+     - one sg13g2_buf_16 more than release 1.6 (+45)

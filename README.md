@@ -130,8 +130,8 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 ## Known limits
 
 - The views hold the top to each partition input's own transition limit, 95% of what the partition's constraints
-  give at that pin, and the top's ECO buffers an input that passes 60% of it at slow or at fast. The worst input at
-  fast reads 0.093 of its 0.156 ns in release 1.6. The typical corner is not checked in the ECO; sign-off checks it.
+  give at that pin, and the top's ECO buffers an input that passes 60% of it at slow or at fast, and in its second
+  round at typical too. The worst input at fast reads 0.093 of its 0.156 ns in release 1.6.
 - Up to release 1.5 the views were written from the flow's typical extraction at every corner, and the flat
   sessions lost the capacitance on the partition's port nodes where OpenSTA joined the two levels' SPEF files
   (`runs/cesena_ulf_11_view_extraction.rst`). Release 1.6's views read sign-off's extraction of their corner, and the
@@ -146,7 +146,8 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   `make checks` as a known miss: the views' check arcs do not follow the transition at the pin.
 - The ECO's first round repairs transitions with `repair_design` on sign-off's parasitics of the routed layout, in
   which the nets that it makes have none; its second round resizes, on sign-off's extraction of the first round's
-  routing, the drivers of pins over 80% of their limit (release 1.6's first run failed at one SRAM pin without it).
+  routing, the drivers of pins over 80% of their limit (release 1.6's first run failed at one SRAM pin without it),
+  and keeps a smaller size where a larger one would take a net into the cell over that margin or a slack below zero.
   The buffers that the second round adds at partition pins and register clock pins, and its hold buffers, have no
   parasitics until sign-off extracts them, and sign-off is the only check on them.
 - A second build of release 1.4's commit, with a larger environment, gave the top another clock tree, and its
