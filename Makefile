@@ -176,6 +176,74 @@ define eco_round
 	$(call orfs,$(1),final) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 endef
 
+# Metal-only ECO of a level's final database from an edit file, into a flow variant of its own, as in
+# make cesena_ulf-metal-eco ECO_EDITS=fix.txt [ECO_START=path/6_final.odb] [ECO_VARIANT=metal_eco]
+# It is no stage of the flow, so nothing that the flow builds depends on it
+THREADS_metal_eco := 4
+ECO_VARIANT ?= metal_eco
+eco_start = $(abspath $(or $(ECO_START),$(call eco_dir,$(1))/6_final.odb))
+metal_dir = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+metal_run = $(call orfs,$(1),metal_eco) FLOW_VARIANT=$(ECO_VARIANT) run ULF_ECO_DIR=$(call metal_dir,$(1)) \
+  ULF_METAL_START=$(call eco_start,$(1))
+define steps_metal_eco
+	@test -f "$(ECO_EDITS)" || { echo "metal-eco: name an edit file, as in ECO_EDITS=fix.txt"; exit 1; }
+	@test -f $(call eco_start,$(1)) -a -f $(basename $(call eco_start,$(1))).sdc || \
+	  { echo "metal-eco: $(call eco_start,$(1)) and its .sdc are needed"; exit 1; }
+	@test "$(ECO_VARIANT)" != eco -a "$(ECO_VARIANT)" != base || { echo "metal-eco: ECO_VARIANT must be new"; exit 1; }
+	rm -rf $(call metal_dir,$(1)) $(FLOW_WORK)/$(1)/logs/ihp-sg13g2/$(1)/$(ECO_VARIANT) \
+	  $(FLOW_WORK)/$(1)/reports/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+	mkdir -p $(call metal_dir,$(1))
+	$(call metal_run,$(1)) RUN_SCRIPT=$(CURDIR)/flow/common/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
+	  ULF_METAL_EDITS=$(abspath $(ECO_EDITS))
+	cp $(basename $(call eco_start,$(1))).sdc $(call metal_dir,$(1))/5_route.sdc
+	cp $(basename $(call eco_start,$(1))).sdc $(call metal_dir,$(1))/6_1_fill.sdc
+	$(call orfs,$(1),final) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	$(call metal_run,$(1)) RUN_SCRIPT=$(CURDIR)/flow/common/metal_eco_check.tcl RUN_LOG_NAME_STEM=6_2_metal_eco_check
+	@cat $(call metal_dir,$(1))/metal_eco.rpt
+endef
+define metal_eco_rule
+.PHONY: $(1)-metal-eco
+$(1)-metal-eco:
+	$(call steps_metal_eco,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call metal_eco_rule,$(level))))
+
+# Edits that set the revision of ULF_ID, as in make revision-edits REVISION=0x2 EDITS=build/revision_2.txt
+revision-edits:
+	@test -n "$(REVISION)" -a -n "$(EDITS)" || { echo "revision-edits: give REVISION=0x2 EDITS=path"; exit 1; }
+	ULF_ROOT=$(CURDIR) ULF_METAL_START=$(call eco_start,cesena_ulf) ULF_REVISION=$(REVISION) ULF_METAL_EDITS=$(abspath $(EDITS)) \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/common/metal_eco_revision.tcl
+
+# Show the metal-only ECO refusing bad edits, on a copy of the top with cells renamed as spare and ID cells and on the
+# top itself, which has no spare cells, and the revision edits written for that copy as in the worked example
+METAL_CASES := $(FLOW_WORK)/cesena_ulf/results/ihp-sg13g2/cesena_ulf/metal_eco_selftest
+metal_refuses = $(call orfs,cesena_ulf,metal_eco) FLOW_VARIANT=metal_eco_selftest run ULF_ECO_DIR=$(METAL_CASES) \
+  ULF_METAL_START=$(1) ULF_METAL_EDITS=$(CURDIR)/tests/cases/metal_eco_bad.txt RUN_SCRIPT=$(CURDIR)/flow/common/metal_eco.tcl \
+  RUN_LOG_NAME_STEM=$(2) > $(METAL_CASES)/$(2).log 2>&1; status=$$?; grep "^metal_eco: ERROR" $(METAL_CASES)/$(2).log; \
+  if [ $$status -eq 0 ]; then echo "metal-eco-selftest: FAIL, the ECO took bad edits on $(2)"; exit 1; fi
+.PHONY: revision-edits metal-eco-selftest
+metal-eco-selftest:
+	rm -rf $(METAL_CASES)
+	mkdir -p $(METAL_CASES)
+	ULF_ODB=$(call eco_start,cesena_ulf) ULF_BAD_ODB=$(METAL_CASES)/renamed.odb \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/cases/metal_eco_renamed.tcl
+	@$(call metal_refuses,$(METAL_CASES)/renamed.odb,renamed)
+	@for message in "unknown operation 'resize'" "is left unconnected, and a cell that is neither spare nor ID" \
+	  "pin u_no_such_cell/A is not in the database" "net net950 has 2 drivers" "net net2201 has 1 loads and no driver" \
+	  "/VDD is a supply pin" "revision bit 0 is on 0 of its two tie outputs" \
+	  "input ulf_spare_00_nand2_1/A of spare cell ulf_spare_00_nand2_1 is left unconnected" \
+	  "ulf_spare_00_inv_0 is named as a spare inv but is sg13g2_inv_1"; do \
+	  grep -qF "$$message" $(METAL_CASES)/renamed.log || { echo "metal-eco-selftest: FAIL, no error '$$message'"; exit 1; }; \
+	done
+	@$(call metal_refuses,$(call eco_start,cesena_ulf),plain)
+	@grep -q "the database has no spare cells" $(METAL_CASES)/plain.log || \
+	  { echo "metal-eco-selftest: FAIL, a database without spare cells was taken"; exit 1; }
+	$(MAKE) --no-print-directory revision-edits ECO_START=$(METAL_CASES)/renamed.odb REVISION=0x2 EDITS=$(METAL_CASES)/revision_2.txt
+	@grep -v '^#' tests/cases/metal_eco_revision_2.txt > $(METAL_CASES)/revision_2_example.txt
+	@tr -d '\\' < $(METAL_CASES)/revision_2.txt | grep -v '^#' | diff - $(METAL_CASES)/revision_2_example.txt || \
+	  { echo "metal-eco-selftest: FAIL, the revision edits differ from the worked example"; exit 1; }
+	@echo "metal-eco-selftest: PASS, every bad edit was refused and the revision edits match the worked example"
+
 # Stage before each stage
 before_floorplan = synth
 before_gp = floorplan

@@ -165,6 +165,7 @@ checks-selftest:
 	  RUN_LOG_NAME_STEM=7_view_selftest_spef CORNERS=fast ULF_VIEW_CORNER=fast ULF_VIEW_SPEF_DIR=$(FLOW_WORK)/ulf_group/no_parasitics \
 	  | grep "FLW-0997.*No extraction of corner fast"
 	$(MAKE) --no-print-directory check-floorplan-fails
+	$(MAKE) --no-print-directory metal-eco-selftest
 
 # Both levels from a clean checkout to their final databases, the sign-off tool on each in order, then the own checks
 # and the generated timing documents, which are written even where a check fails
