@@ -272,7 +272,8 @@ lassign [ulf_metal_compare $start_cells [ulf_metal_cells] $edited_pins] counts e
 foreach example $examples {
   puts "metal_eco: ERROR $example"
 }
-set rerouted [ulf_metal_rerouted $start_wires [ulf_metal_wires]]
+set rerouted_nets [ulf_metal_rerouted $start_wires [ulf_metal_wires]]
+set rerouted [llength $rerouted_nets]
 
 # Write the database and the figures
 write_db $output/6_1_fill.odb
@@ -290,11 +291,14 @@ puts $file "router_violations $violations"
 puts $file "antenna_violations $antennas"
 puts $file "unrouted_nets $unrouted"
 close $file
+set file [open $output/metal_eco_rerouted.txt w]
+puts $file [join $rerouted_nets "\n"]
+close $file
 puts "metal_eco: cells_added=[dict get $counts added] cells_removed=[dict get $counts removed]\
   cells_resized=[dict get $counts resized] cells_moved=[dict get $counts moved] cells_rewired=[dict get $counts rewired]"
 puts "metal_eco: nets_changed=[llength $touched_nets] nets_rerouted=$rerouted router_violations=$violations\
   antenna_violations=$antennas unrouted_nets=$unrouted"
-puts "metal_eco: wrote $output/6_1_fill.odb and $output/metal_eco.rpt"
+puts "metal_eco: wrote $output/6_1_fill.odb, $output/metal_eco.rpt and the rerouted nets' names in metal_eco_rerouted.txt"
 
 if {[tcl::mathop::+ {*}[dict values $counts]] > 0} {
   utl::error FLW 982 "The routed database differs from its start in its cells."

@@ -171,17 +171,18 @@ proc ulf_metal_wires {} {
   return $wires
 }
 
+# Names of the signal nets whose wires differ from the start
 proc ulf_metal_rerouted {start now} {
-  set count 0
+  set names {}
   dict for {name data} $now {
     if {![dict exists $start $name] || [dict get $start $name] ne $data} {
-      incr count
+      lappend names $name
     }
   }
   dict for {name data} $start {
     if {![dict exists $now $name] && $data ne ""} {
-      incr count
+      lappend names $name
     }
   }
-  return $count
+  return $names
 }
