@@ -246,3 +246,12 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - not measured
      - 0 router, deck not run
      - one sg13g2_buf_16 more than release 1.6 (+45)
+   * - :doc:`cesena_ulf_13_metal_eco_trial`
+     - ``cesena_ulf``
+     - dry run of the metal-only ECO on release 1.6's top, one tie pin moved; 68 nets rerouted, 0 cells changed
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - 0 router
+     - not changed
