@@ -1,10 +1,10 @@
 Top 12: dry run of the metal-only ECO on release 1.6
 ====================================================
 
-The metal-only ECO (``make LEVEL-metal-eco``, described in the user guide "Metal-only ECO") is written for the release after 1.6,
-whose spare and ID cells do not exist yet. This run tried it on a copy of release 1.6's final top database
-(``eco/6_final.odb`` of commit ``9fb655f``) with the stand-in edit ``tests/cases/metal_eco_dry_run.txt``. The edit
-moves the ``RESET_B`` pin of ``u_bist_collar.g_sram[3].captured[29]`` from its own tie-high net (``net950``, tie
+The metal-only ECO (``make LEVEL-metal-eco``, described in the document "Metal-only ECO") is written for the
+release after 1.6, whose spare and ID cells do not exist yet. This run tried it on a copy of release 1.6's final
+top database (``eco/6_final.odb`` of commit ``9fb655f``) with the stand-in edit
+``tests/cases/metal_eco_dry_run.txt``. The edit moves the ``RESET_B`` pin of ``u_bist_collar.g_sram[3].captured[29]`` from its own tie-high net (``net950``, tie
 cell 5.5 um away) to the tie-high net ``net2198`` of the tie cell 1.7 um away. Both nets are tied high, so the
 function is unchanged. The file is marked ``dry_run``, since the stage refuses a database without spare cells.
 
@@ -68,8 +68,8 @@ What is left open:
   (variant ``metal_eco_dry2``, which also lists the nets in ``metal_eco_rerouted.txt``) gave the same 68. They lie
   across the die, not beside the edit: the centre of the median net's pins is 736 um from the edited flop, and the
   farthest 1,531 um. The detailed router's first pass covers the whole die and rips up nets wherever it works,
-  and fixing every cell does not stop it. Holding the other wires as special nets, as the closing notes of the
-  sign-off tool describe for ECOs, was not tried. Only metal and vias change, but the
+  and fixing every cell does not stop it. Holding the other wires as special nets, as the sign-off tool's closing notes
+  describe in their section "ECOs", was not tried. Only metal and vias change, but the
   neighbours' timing does, so a real ECO needs the whole sign-off, not only these three checks. The stage counts
   nets whose wire encoding in ``6_1_fill.odb`` differs from the start. Why sign-off counts more was not looked
   into.

@@ -199,7 +199,7 @@ randomization off, since the top's clock tree step otherwise gives a different t
 | `make signoff` | Both levels from a clean checkout to their final databases, `signoff` on each in order (recording `runs/signoff.csv`), the own checks, the generated timing documents and the cell account |
 | `make checks` | The own checks: four-state reset simulation, scan shift, flat timing on one merged SPEF, views against flat, clock report, TopMetal2 spacing, utilization |
 | `make checks-selftest` | Each own check run on a bad input, to see it fail |
-| `make LEVEL-metal-eco ECO_EDITS=FILE` | A metal-only ECO of a level's final database from an edit file, into the flow variant `metal_eco` (`doc/metal_eco.rst`); no stage of the flow |
+| `make LEVEL-metal-eco ECO_EDITS=FILE` | A metal-only ECO of a level's final database from an edit file, into the flow variant `metal_eco`, described in the document "Metal-only ECO"; no stage of the flow |
 | `make cell-account` | The cells that each stage adds at both levels, by source (also run by `make signoff`) |
 | `make compare-builds OTHER=FOLDER` | Two builds of one commit compared stage by stage at both levels (DEF of every database, GDS, netlists and views), with a table in `build/checks/compare_builds` |
 | `make port-launch` | The top's earliest launch into the partition's input pins at fast, after sign-off (also run by `make signoff`) |
