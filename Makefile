@@ -29,10 +29,11 @@ THREADS_eco := 8
 THREADS_views := 4
 
 # Run ORFS steps of a level, as in $(call orfs,LEVEL,STAGE) do-step, one at a time even under make -j
-# Run them with address randomization off, since the tree builder orders some choices by memory address, so that the
-# top's clock tree came out differently in runs of one input
-orfs = setarch -R $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(FLOW_WORK)/$(1) NUM_CORES=$(THREADS_$(2))
+# Run each under a fixed path and environment with address randomization off (scripts/fixed_run.sh), since the tree
+# builder orders some choices by memory address, so that the top's clock tree changed with the environment's size
+# and the checkout's path
+orfs = $(CURDIR)/scripts/fixed_run.sh $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) NUM_CORES=$(THREADS_$(2))
 results = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/base
 stamps = $(FLOW_WORK)/$(1)/stamps
 
@@ -40,7 +41,7 @@ stamps = $(FLOW_WORK)/$(1)/stamps
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON_TCL := flow/common/floorplan_procs.tcl flow/common/scan_replace.tcl flow/common/make_tracks.tcl \
   flow/common/fastroute.tcl flow/common/tapcell.tcl flow/common/supply_connect.tcl
-inputs_synth = $(RTL) $(addprefix constraints/$(1)_,flow.sdc common.sdc word_budgets.sdc) flow/common/sram.mk flow/$(1)/config.mk:Synthesis \
+inputs_synth = $(RTL) scripts/fixed_run.sh $(addprefix constraints/$(1)_,flow.sdc common.sdc word_budgets.sdc) flow/common/sram.mk flow/$(1)/config.mk:Synthesis \
   $(wildcard flow/$(1)/synth.tcl)
 # The partition's views, which the top's floorplan reads, named here since they do not exist yet when make starts
 GROUP_VIEWS := ulf_group.lef ulf_group_slow.lib ulf_group_typ.lib ulf_group_fast.lib
