@@ -26,6 +26,7 @@
     "rtl/ulf_receive_fifo.sv",
     "rtl/ulf_reg_port_sc.sv",
     "rtl/ulf_reg_port_word.sv",
+    "rtl/ulf_id_cell.sv",
     "rtl/ulf_register_file.sv",
     "rtl/ulf_top_bist_collar.sv",
     "rtl/ulf_trigger_stage.sv"

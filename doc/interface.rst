@@ -164,7 +164,7 @@ Writes to read-only registers are ignored. Every access is acknowledged.
      - ``ULF_ID``
      - RO
      - ``0xCE51``
-     - Identification
+     - 15:4 identification ``0xCE5``, 3:0 revision ``0x1`` from four ID cells, which a metal-only change can set
    * - ``0x01``
      - ``HALF_WAIT``
      - RW

@@ -26,7 +26,8 @@ module ulf_register_file (
   input  logic [63:0] cnt_value
 );
 
-  localparam logic [15:0] ULF_ID = 16'hCE51;
+  localparam logic [11:0] ULF_ID_BASE = 12'hCE5;
+  localparam logic [3:0] REVISION = 4'h1;
   localparam logic [7:0] THRESHOLD_LIMIT = 8'd247;
 
   logic        read;
@@ -45,6 +46,12 @@ module ulf_register_file (
   logic [63:0] loss_value;
   logic [7:0]  low_written;
   logic [7:0]  high_written;
+  logic [3:0]  revision;
+
+  // Take the revision from ID cells, which a metal-only change can set
+  for (genvar i = 0; i < 4; i++) begin : g_revision
+    ulf_id_cell #(.VALUE(REVISION[i])) u_id (.value(revision[i]));
+  end
 
   assign read = access & ~access_write;
   assign write = access & access_write;
@@ -111,7 +118,7 @@ module ulf_register_file (
   always_comb begin
     local_data = '0;
     case (access_address)
-      8'h00: local_data = ULF_ID;
+      8'h00: local_data = {ULF_ID_BASE, revision};
       8'h01: local_data = {9'd0, half_wait};
       8'h02: local_data = {8'd0, trigger_window};
       8'h03: local_data = {14'd0, mbist_fail, mbist_done};
