@@ -42,15 +42,15 @@ RTL := $(sort $(wildcard rtl/*.sv))
 COMMON_TCL := flow/common/floorplan_procs.tcl flow/common/scan_replace.tcl flow/common/make_tracks.tcl \
   flow/common/fastroute.tcl flow/common/tapcell.tcl flow/common/supply_connect.tcl
 inputs_synth = $(RTL) scripts/fixed_run.sh $(addprefix constraints/$(1)_,flow.sdc common.sdc word_budgets.sdc) flow/common/sram.mk flow/$(1)/config.mk:Synthesis \
-  $(wildcard flow/$(1)/synth.tcl)
+  $(wildcard flow/$(1)/synth.tcl flow/$(1)/ulf_id_cell.sv)
 # The partition's views, which the top's floorplan reads, named here since they do not exist yet when make starts
 GROUP_VIEWS := ulf_group.lef ulf_group_slow.lib ulf_group_typ.lib ulf_group_fast.lib
 inputs_floorplan = $(FLOW_WORK)/$(1)/floorplan/outline.mk $(FLOW_WORK)/$(1)/floorplan/footprint.tcl $(COMMON_TCL) \
   flow/$(1)/pdn.tcl flow/$(1)/config.mk:Floorplan \
-  $(wildcard flow/$(1)/supply_pins.tcl) \
+  $(wildcard flow/$(1)/supply_pins.tcl flow/$(1)/id_cells.tcl) \
   $(if $(filter cesena_ulf,$(1)),$(addprefix $(FLOW_WORK)/ulf_group/views/,$(GROUP_VIEWS)))
 inputs_gp = flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl flow/common/share_ties.tcl \
-  $(wildcard flow/$(1)/place_*.tcl) flow/$(1)/config.mk:Placement
+  flow/common/spares.tcl flow/$(1)/spare_sites.tcl $(wildcard flow/$(1)/place_*.tcl) flow/$(1)/config.mk:Placement
 inputs_place = flow/$(1)/config.mk:Placement
 inputs_cts = flow/common/post_cts.tcl flow/common/sram_pin_buffers.tcl flow/common/scan_reorder.tcl \
   $(wildcard flow/$(1)/*_cts.tcl) flow/$(1)/config.mk:Clock\ tree

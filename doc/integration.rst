@@ -210,3 +210,95 @@ The memory test runs at speed on ``clk_word``. Hold the lanes idle, raise ``mbis
 ``mbist_done`` rises, exactly 5,147 cycles after the first edge that samples ``mbist_en`` high. ``mbist_fail``
 then tells whether any SRAM failed, and the ``MBIST_STATUS`` and ``MBIST_FAIL_MAP`` registers name them. Lower
 ``mbist_en`` and reset the word domain before functional use.
+
+Spare cells and the revision
+----------------------------
+
+Both levels carry spare cells in their base layers, so that a logic fix after tape-out needs new metal masks only.
+The spares stand in groups on a regular grid, placed and fixed before global placement and marked ``dont_touch``,
+with more groups beside the control logic that a fix is most likely to touch: the register file, the frame
+sequencer and the frame builder at the top, and the readout arbiter, the loss counters and the trigger summary in
+the partition. Each group holds the cells below. Instances are named ``ulf_spare_NN_KIND_I``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - A group
+     - Partition
+     - Top
+     - Use in a fix
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 2
+     - 46
+     - 48
+     - Polarity, or a short repeater
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 3
+     - 69
+     - 72
+     - Any small function, an added enable term
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 3
+     - 69
+     - 72
+     - As ``nand2``, for active-low terms
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 2
+     - 46
+     - 48
+     - An AND-OR term added to a condition in one cell
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 2
+     - 46
+     - 48
+     - An OR-AND term, the dual of ``a21oi``
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 23
+     - 24
+     - A controlled inversion, a compare or parity bit
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 23
+     - 24
+     - A bypass, or a hold path that gives a spare flop an enable
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - 23
+     - 24
+     - A repeater on a long ECO wire
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 46
+     - 52
+     - A state bit or a pipeline stage
+
+The partition has 23 groups and the top 24, with four more flops on ``clk_sc`` beside the register port's
+slow-control side. Every input of a spare is on one of its group's own tie-low cells (at most eight pins each),
+and every output is open. A spare flop is a scan flop clocked from the ungated tree of its clock, reset by the
+synchronized reset of its domain, with its data input tied low and its scan input on a scan chain, so that a fix
+that takes one changes no clock tree, scan chain or reset tree. Taking a spare means cutting its inputs from the
+tie net and joining them, and its output, to the fix's nets.
+
+The grid pitch follows from the weakest spare's drive. At slow, ``sg13g2_o21ai_1`` reaches 0.8 ns of output
+transition (80% of the 1.0 ns limit) at 0.051 pF, which is 279 um of wire at the flow's estimate of 0.173 fF/um
+beyond one gate load (``scripts/spare_reach.tcl``). The partition's grid of 180 um by 280 um puts every site within
+239 um of a group. The top's groups stand in 7 columns of about 430 um across the three free bands above the
+partitions (below, between and above the rows of interleaver SRAMs), which keeps each site of the bands within
+271 um. A wire to a spare further away needs the ``buf`` of a group on the way.
+
+The low four bits of ``ULF_ID`` are the revision, 0x1 in this release. Each bit comes from an ID cell beside the
+register file, a tie-high and tie-low pair (``u_register_file.g_revision[i].u_id.u_high`` and ``u_low``) of which
+only one output is joined to the bit's net. The flow keeps both cells and their nets from synthesis on. To change a
+bit, move its net from one tie's output to the other's, which needs Metal1 and the vias above it only.

@@ -1,4 +1,4 @@
-Top 12: dry run of the metal-only ECO on release 1.6
+Top 13: dry run of the metal-only ECO on release 1.6
 ====================================================
 
 The metal-only ECO (``make LEVEL-metal-eco``, described in the document "Metal-only ECO") is written for the

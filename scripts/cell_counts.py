@@ -48,6 +48,7 @@ def count_netlist(path):
 
 
 def count_odb(path):
+    """Count by master, and the spare cells with their ties in a column of their own"""
     if not path.is_file():
         fail(f"no database {path}")
     db = odb.dbDatabase.create()
@@ -56,6 +57,8 @@ def count_odb(path):
     counts = {}
     for inst in block.getInsts():
         name = kind(inst.getMaster().getName())
+        if inst.getName().startswith("ulf_spare_"):
+            name = "spare ties" if name == "ties" else "spares"
         counts[name] = counts.get(name, 0) + 1
     if not counts:
         fail(f"no cells in {path}")
@@ -68,7 +71,7 @@ def main():
     parser.add_argument("--variant", default="eco")
     args = parser.parse_args()
 
-    columns = ["logic", "flops", "buffers", "ties", "physical", "macros"]
+    columns = ["logic", "flops", "buffers", "ties", "spares", "spare ties", "physical", "macros"]
     rows = []
     totals = {"synthesis": 0, "placed": 0}
     for level in LEVELS:
@@ -76,19 +79,20 @@ def main():
         synth = count_netlist(results / "base/1_2_yosys.v")
         placed = count_odb(results / args.variant / "6_final.odb")
         for stage, counts in (("synthesis", synth), ("placed", placed)):
-            cells = sum(counts.get(column, 0) for column in columns[:4])
+            cells = sum(counts.get(column, 0) for column in columns[:6])
             rows.append((level, stage, counts, cells))
             totals[stage] += cells * INSTANCES[level]
             say(f"{level} {stage}: {cells} cells, {counts}")
 
-    print("| Level | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Cells | Fill, decap, diodes | Macros |")
-    print("|---|---|---|---|---|---|---|---|---|")
+    print("| Level | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Spares | Spare ties | Cells "
+          "| Fill, decap, diodes | Macros |")
+    print("|---|---|---|---|---|---|---|---|---|---|---|")
     for level, stage, counts, cells in rows:
         print(f"| `{level}` | {stage} | {counts.get('logic', 0):,} | {counts.get('flops', 0):,} | "
-              f"{counts.get('buffers', 0):,} | {counts.get('ties', 0):,} | {cells:,} | "
-              f"{counts.get('physical', 0):,} | {counts.get('macros', 0):,} |")
-    print(f"| whole design | synthesis | | | | | {totals['synthesis']:,} | | |")
-    print(f"| whole design | placed | | | | | {totals['placed']:,} | | |")
+              f"{counts.get('buffers', 0):,} | {counts.get('ties', 0):,} | {counts.get('spares', 0):,} | "
+              f"{counts.get('spare ties', 0):,} | {cells:,} | {counts.get('physical', 0):,} | {counts.get('macros', 0):,} |")
+    print(f"| whole design | synthesis | | | | | | | {totals['synthesis']:,} | | |")
+    print(f"| whole design | placed | | | | | | | {totals['placed']:,} | | |")
     say(f"PASS whole design {totals['synthesis']} cells at synthesis, {totals['placed']} placed, "
         "four partitions counted")
 

@@ -13,7 +13,8 @@ export ULF_CONSTRAINTS = $(ULF_ROOT)/constraints
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(ULF_RTL_FILES)
+# Synthesize the ID cells' tie pairs in place of their model
+export VERILOG_FILES = $(filter-out %/ulf_id_cell.sv,$(ULF_RTL_FILES)) $(ULF_ROOT)/flow/cesena_ulf/ulf_id_cell.sv
 export SYNTH_BLACKBOXES = ulf_group
 export SYNTH_SCRIPT = $(ULF_ROOT)/flow/cesena_ulf/synth.tcl
 export SDC_FILE = $(ULF_FLOW_SDC)
@@ -26,6 +27,8 @@ include $(ULF_ROOT)/flow/common/sram.mk
 
 # Floorplan
 -include $(ULF_FLOOR_DIR)/outline.mk
+# Hold the ID cells from the first step, ahead of the floorplan's tie repair
+export PRE_FLOORPLAN_TCL = $(ULF_ROOT)/flow/cesena_ulf/id_cells.tcl
 export FOOTPRINT_TCL = $(ULF_FLOOR_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(ULF_ROOT)/flow/common/scan_replace.tcl
 export MAKE_TRACKS = $(ULF_ROOT)/flow/common/make_tracks.tcl
@@ -46,6 +49,7 @@ export ADDITIONAL_FAST_LIBS += $(ULF_GROUP_VIEWS)/ulf_group_fast.lib
 endif
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ULF_ROOT)/flow/common/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ULF_ROOT)/flow/cesena_ulf/place_scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(ULF_ROOT)/flow/cesena_ulf/place_ties.tcl
 export POST_RESIZE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl

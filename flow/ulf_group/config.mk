@@ -33,6 +33,7 @@ export PDN_TCL = $(ULF_ROOT)/flow/ulf_group/pdn.tcl
 export TAPCELL_TCL = $(ULF_ROOT)/flow/common/tapcell.tcl
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ULF_ROOT)/flow/common/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ULF_ROOT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ULF_ROOT)/flow/ulf_group/place_ties.tcl
 export POST_RESIZE_TCL = $(ULF_ROOT)/flow/common/connect_supplies.tcl
