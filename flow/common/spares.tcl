@@ -230,7 +230,7 @@ foreach site $ulf_spare_sites {
   for {set start 0} {$start < [llength $tied]} {incr start $ulf_spare_tie_fanout} {
     set index [llength $ties]
     set tie [odb::dbInst_create $block $tie_master "${prefix}_tie_$index"]
-    set net [ulf_new_net $block "${prefix}_tie_$index"]
+    set net [ulf_new_net $block "${prefix}_low_$index"]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $tied $start [expr {$start + $ulf_spare_tie_fanout - 1}]] {
       $iterm connect $net
