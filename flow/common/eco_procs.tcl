@@ -135,28 +135,52 @@ proc ulf_unroute {nets} {
   set recreated 0
   foreach net $nets {
     set iterms [$net getITerms]
-    # Keep port nets, which existed before any session, since destroying a net destroys its ports
-    if {[$net getWire] ne "NULL" || [llength [$net getBTerms]] > 0} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+
+    # Free held cells and nets for the reconnection, since odb refuses to reconnect them
+    set held {}
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
       }
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      continue
     }
     set name [$net getName]
-    set type [$net getSigType]
-    odb::dbNet_destroy $net
-    set net [odb::dbNet_create $block $name]
-    $net setSigType $type
-    foreach iterm $iterms {
-      $iterm connect $net
+    set held_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    ulf_reconnect $block $net $iterms recreated
+    [$block findNet $name] setDoNotTouch $held_net
+    foreach inst $held {
+      $inst setDoNotTouch 1
     }
-    incr recreated
   }
   puts "eco: [llength $nets] nets taken up, $recreated of them created again"
+}
+
+# Reconnect a net's pins, or create the net again where an earlier session made it
+proc ulf_reconnect {block net iterms recreated_name} {
+  upvar $recreated_name recreated
+
+  # Keep port nets, which existed before any session, since destroying a net destroys its ports
+  if {[$net getWire] ne "NULL" || [llength [$net getBTerms]] > 0} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return
+  }
+  set name [$net getName]
+  set type [$net getSigType]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  incr recreated
 }
 
 # Count the signal nets with two or more pins and no wires
