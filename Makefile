@@ -173,7 +173,7 @@ define eco_round
 	$(call eco_hold,$(call eco_round_run,$(1)),$(1),shift,6_0_2_func,6_0_2_shift,6_0_eco_2_shift)
 	$(call eco_hold,$(call eco_round_run,$(1)),$(1),mbist,6_0_2_shift,6_0_2_mbist,6_0_eco_2_mbist)
 	$(call eco_round_run,$(1)) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_2_route \
-	  ULF_ECO_INPUT=6_0_2_mbist
+	  ULF_ECO_INPUT=6_0_2_mbist ULF_HOLD_SPARE_FLOPS=1
 	$(call orfs,$(1),final) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 endef
 

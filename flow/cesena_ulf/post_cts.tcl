@@ -3,13 +3,6 @@
 # Order the scan chains by clock leaf
 source $::env(ULF_ROOT)/flow/common/scan_reorder.tcl
 
-# Hold the spare flops, now on their chains and clock leaves
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ulf_spare_*_flop_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]

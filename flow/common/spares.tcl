@@ -1,10 +1,10 @@
 # Spare cells
 
-# Each group holds the cells that a small logic fix most often needs. Every input but a flop's clock, reset, scan
-# enable and scan data is on one of the group's own tie cells, and the scan stitcher joins the scan data, at most 8 pins a tie as elsewhere in the flow. Groups
-# sit at the sites in ULF_SPARE_SITES (flow/LEVEL/spare_sites.tcl), placed before global placement, fixed (FIRM), and
-# dont_touch but for the flops, which the scan stitcher and the tree builder still have to connect; post_cts.tcl
-# makes those dont_touch once the chains and the tree are done.
+# Each group holds the cells that a small logic fix most often needs. Every input but a flop's clock, reset and scan
+# pins is on one of the group's own tie cells, at most 8 pins a tie as elsewhere in the flow, and the scan stitcher
+# joins the scan data. Groups sit at the sites in flow/LEVEL/spare_sites.tcl, placed before global placement, fixed
+# (FIRM) and dont_touch. The flops are held only later, since the scan stitcher, the tree builder and the repairs
+# still have to connect them, and the ECO holds them once its last repair is done (flow/common/eco_route.tcl).
 set ulf_spare_group {
   inv sg13g2_inv_2 2
   nand2 sg13g2_nand2_1 3
