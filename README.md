@@ -185,8 +185,10 @@ The RTL changed after the first freeze (commit `2f7e576`) once, in commit `1b331
 
 You need the installed tools: `signoff` (the project's sign-off tool), OpenROAD-flow-scripts with OpenROAD
 and Yosys, Verilator, Icarus Verilog, OpenSTA, KLayout with its Python module, and the IHP SG13G2 PDK. The
-Murphi models need the Debian package `rumur`. The flow's steps run under `setarch -R` (util-linux) with address
-randomization off, since the top's clock tree step otherwise gives a different tree from run to run
+Murphi models need the Debian package `rumur`. Each flow step runs through `scripts/fixed_run.sh`, which needs
+`unshare`, `mount` and `setarch` (util-linux) and the right to make a mount namespace (root): the step sees the
+checkout and the build folder at `/tmp/cesena_ulf_flow`, with a fixed environment and address randomization off,
+since the top's clock tree step otherwise changes with the environment's size and the checkout's path
 (`runs/cesena_ulf_09_repeatable_tree.rst`).
 
 | Command | What it does |
