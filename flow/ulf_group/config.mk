@@ -66,6 +66,7 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.5
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(ULF_ROOT)/flow/ulf_group/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Views
