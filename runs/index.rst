@@ -255,3 +255,12 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - not reported
      - 0 router
      - not changed
+   * - :doc:`ulf_group_08_global_route_hold`
+     - ``ulf_group``
+     - release 1.6's tree routed again with the clock nets on Metal3 to Metal5, sign-off slack of the base layout
+     - +0.572 (sign-off, before the ECO)
+     - 0.000
+     - +0.019 (sign-off, before the ECO; 18 hold buffers at global route, was 161)
+     - 0
+     - 0 router
+     - not measured
