@@ -87,6 +87,9 @@ export SETUP_SLACK_MARGIN = 0.3
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(ULF_ROOT)/flow/cesena_ulf/partition_diodes.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Fix the spare cells again after the antenna repairs of global and detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(ULF_ROOT)/flow/common/fix_spares.tcl
+export POST_DETAIL_ROUTE_TCL = $(ULF_ROOT)/flow/common/fix_spares.tcl
 
 # Final
 # Merge the routed partition's layout into the top's GDS once it exists

@@ -5,6 +5,7 @@ source $::env(ULF_ROOT)/flow/common/eco_procs.tcl
 read_db $::env(ULF_ECO_DIR)/$::env(ULF_ECO_INPUT).odb
 set state [ulf_load_state [ulf_state_file]]
 ulf_route_changes $state $::env(ULF_ECO_DIR)/eco_route_drc.rpt $::env(ULF_ECO_ROUTE_PASSES) 4
+source $::env(ULF_ROOT)/flow/common/fix_spares.tcl
 
 # Hold the spare flops once the last repair is done. Held earlier, they stop the resizer: it fails with RSZ-3006
 # rather than skip a net whose load pin is held (the top's repair after the tree, at a scan link between two spare

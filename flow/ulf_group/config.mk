@@ -68,6 +68,9 @@ export SETUP_SLACK_MARGIN = 0.5
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(ULF_ROOT)/flow/ulf_group/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Fix the spare cells again after the antenna repairs of global and detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(ULF_ROOT)/flow/common/fix_spares.tcl
+export POST_DETAIL_ROUTE_TCL = $(ULF_ROOT)/flow/common/fix_spares.tcl
 
 # Views
 export ABSTRACT_SOURCE ?= 6_views
