@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_RECORD ?= --record
 HANDOFF := $(CURDIR)/build/handoff
 
-.PHONY: base-digest receiver flat-docs cell-account port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
+.PHONY: base-digest receiver flat-docs cell-account spare-table port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
   check-view-setup check-view-setup-inputs check-clocks check-tm2 check-utilization compare-builds signoff signoff-group signoff-top \
   handoff ci ci-signoff ci-floorplan ci-early
 
@@ -46,6 +46,18 @@ cell-account:
 	mkdir -p build/checks/cell_account
 	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/cell_account.py \
 	  --out build/checks/cell_account/cell_account.rst --csv build/checks/cell_account/cell_account.csv
+
+# Spare cells of both levels from their final databases, and a layout picture of each with the spares marked, as in
+# make spare-table [SPARE_STAGE=base/4_cts] before the final databases exist
+SPARE_STAGE ?= eco/6_final
+spare-table:
+	mkdir -p build/checks/spare_table
+	for level in $(LEVELS); do \
+	  ULF_ODB=$(FLOW_WORK)/$$level/results/ihp-sg13g2/$$level/$(SPARE_STAGE).odb ULF_IMAGE=build/checks/spare_table/$$level.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads 4 -gui -exit scripts/spare_image.tcl || exit 1; \
+	done
+	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/spare_table.py --flow $(FLOW_WORK) --stage $(SPARE_STAGE) \
+	  --out build/checks/spare_table/spare_table.rst --csv build/checks/spare_table/spare_table.csv
 
 # The top's earliest launch into the partition's input pins at fast, against the partition's own reference register,
 # from both levels' sign-off layouts and parasitics, as in make port-launch [LAUNCH_SELFTEST_BAD=arrival]
@@ -151,6 +163,10 @@ checks-selftest:
 	  --selftest-bad | grep "ERROR LEF ulf_group.lef: pin .* has Metal"
 	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/cell_account.py --selftest-bad missing \
 	  --csv build/checks/cell_account/selftest.csv | grep "^cell_account: FAIL ulf_group: no database for stage 4_1_cts"
+	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/spare_table.py --flow $(FLOW_WORK) --level ulf_group \
+	  --selftest-bad unfixed --out build/checks/spare_table/selftest.rst | grep "^spare_table: ERROR ulf_group: .* is PLACED, not fixed"
+	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/spare_table.py --flow $(FLOW_WORK) --level ulf_group \
+	  --selftest-bad gated --out build/checks/spare_table/selftest.rst | grep "^spare_table: ERROR ulf_group: .* through clock gate"
 	$(MAKE) --no-print-directory port-launch LAUNCH_MODES=func LAUNCH_SELFTEST_BAD=arrival | grep "^launch: FAIL .* has no clk_word arrival"
 	$(OPENROAD) -no_init -no_splash -threads 1 -exit -python scripts/lef_antenna.py --selftest-bad \
 	  | grep "^lef_antenna: ERROR pin selftest_absent_pin is not in the database"
@@ -174,6 +190,7 @@ signoff: signoff-top
 	status=0; $(MAKE) --no-print-directory -j1 checks || status=1; \
 	  $(MAKE) --no-print-directory -j1 flat-docs || status=1; \
 	  $(MAKE) --no-print-directory -j1 cell-account || status=1; \
+	  $(MAKE) --no-print-directory -j1 spare-table || status=1; \
 	  $(MAKE) --no-print-directory -j1 port-launch || status=1; exit $$status
 
 signoff-group: ulf_group-views
