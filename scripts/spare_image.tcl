@@ -8,7 +8,8 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible false
 
-# Highlight the spares by type, and the revision's ID cells apart
+# Highlight the spares by type, and the revision's ID cells apart (green gates, yellow buffers, cyan flops,
+# magenta ties)
 set groups {
   0 {ulf_spare_*_inv_* ulf_spare_*_nand2_* ulf_spare_*_nor2_* ulf_spare_*_a21oi_* ulf_spare_*_o21ai_*
      ulf_spare_*_xor2_* ulf_spare_*_mux2_*}

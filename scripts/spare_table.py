@@ -247,6 +247,23 @@ def break_block(block, level, selftest):
         clock.disconnect()
         clock.connect(gated)
         say(f"self-test: {flops[0].getName()} clocked from gated net {gated.getName()}")
+    elif selftest == "revision" and REVISION_BITS[level]:
+        pair = {}
+        for inst in block.getInsts():
+            match = ID_NAME.match(inst.getName())
+            if match and match.group(1) == "0":
+                pair[match.group(2)] = inst.findITerm(ID_MASTERS[match.group(2)][1])
+        used = [iterm for iterm in pair.values() if iterm.getNet() is not None
+                and any(load.isInputSignal() for load in iterm.getNet().getITerms())]
+        if len(pair) != 2 or len(used) != 1:
+            stop(f"{level}: self-test finds no ID pair of bit 0 with one side in use")
+        other = pair["low"] if used[0] is pair["high"] else pair["high"]
+        if other.getNet() is None:
+            other.connect(odb.dbNet_create(block, "selftest_revision_0"))
+        load = next(load for load in used[0].getNet().getITerms() if load.isInputSignal())
+        load.disconnect()
+        load.connect(other.getNet())
+        say(f"self-test: {load.getInst().getName()}/{load.getMTerm().getName()} moved to the other ID cell of bit 0")
 
 
 def check_level(level, path, loads, selftest):
@@ -558,9 +575,9 @@ def main():
     parser.add_argument("--level", choices=LEVELS, action="append", help="one level only (default both)")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--csv", type=Path)
-    parser.add_argument("--selftest-bad", choices=["unfixed", "gated"],
-                        help="break the database read in memory: un-fix one spare, or clock one spare flop from a "
-                             "gated net")
+    parser.add_argument("--selftest-bad", choices=["unfixed", "gated", "revision"],
+                        help="break the database read in memory: un-fix one spare, clock one spare flop from a gated "
+                             "net, or give revision bit 0 a load on each of its ID cells")
     args = parser.parse_args()
 
     loads = liberty_loads(PLATFORM / LIBERTY)
