@@ -502,7 +502,8 @@ def write_report(path, results):
     text.append(f"The reach is the largest Manhattan distance from a row site (sampled every {STEP_UM:g} um, outside "
                 "macros) to the centre of the nearest spare of the type. The maximum load is that of the output pin "
                 "in the slow Liberty. Placed cells are counted as in the cell counts, without fill, decap, diodes, "
-                "taps and macros, and the share counts the spares with their ties.")
+                "taps and macros, and the share counts the spares with their ties. A flop's position counts from "
+                "scan_in, and its clock port is where the clock pin leads up through the tree.")
     for result in results:
         if result["band_floor"] is not None:
             text[-1] += (f" At {result['counts']['level']} the reach is also given over the rows above "
