@@ -129,6 +129,7 @@ def clock_roots(iterm):
             gated.append(inst.getName())
             pending.append(inst.findITerm("CLK").getNet())
         elif master.startswith("sg13g2_mux2"):
+            # Follow both inputs, since the top's slow-control clock passes a test clock mux with the word clock
             pending.append(inst.findITerm("A0").getNet())
             pending.append(inst.findITerm("A1").getNet())
         else:
@@ -194,6 +195,8 @@ def row_sites(block, units):
         xs = np.append(np.arange(box.xMin(), box.xMax(), STEP_UM * units), box.xMax() - 1) / units
         ys = np.full(xs.shape, (box.yMin() + box.yMax()) / 2 / units)
         points.append(np.column_stack([xs, ys]))
+    if not points:
+        stop(f"{block.getName()} has no rows")
     points = np.concatenate(points)
     covered = np.zeros(len(points), dtype=bool)
     for box in macros:
