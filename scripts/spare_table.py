@@ -247,8 +247,11 @@ def break_block(block, level, selftest):
         if gated is None or not flops:
             stop(f"{level}: self-test finds no clock gate or no spare flop")
         clock = flops[0].findITerm("CLK")
+        held = flops[0].isDoNotTouch()
+        flops[0].setDoNotTouch(False)
         clock.disconnect()
         clock.connect(gated)
+        flops[0].setDoNotTouch(held)
         say(f"self-test: {flops[0].getName()} clocked from gated net {gated.getName()}")
     elif selftest == "revision" and REVISION_BITS[level]:
         pair = {}
