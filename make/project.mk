@@ -164,9 +164,11 @@ checks-selftest:
 	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/cell_account.py --selftest-bad missing \
 	  --csv build/checks/cell_account/selftest.csv | grep "^cell_account: FAIL ulf_group: no database for stage 4_1_cts"
 	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/spare_table.py --flow $(FLOW_WORK) --level ulf_group \
-	  --selftest-bad unfixed --out build/checks/spare_table/selftest.rst | grep "^spare_table: ERROR ulf_group: ulf_spare_00_a21oi_0 is PLACED, not fixed"
+	  --selftest-bad unfixed --out build/checks/spare_table/selftest.rst \
+	  | grep "^spare_table: ERROR ulf_group: ulf_spare_00_a21oi_0 is PLACED, not fixed"
 	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/spare_table.py --flow $(FLOW_WORK) --level ulf_group \
-	  --selftest-bad gated --out build/checks/spare_table/selftest.rst | grep "^spare_table: ERROR ulf_group: ulf_spare_00_flop_0 is clocked through clock gate"
+	  --selftest-bad gated --out build/checks/spare_table/selftest.rst \
+	  | grep "^spare_table: ERROR ulf_group: ulf_spare_00_flop_0 is clocked through clock gate"
 	$(MAKE) --no-print-directory port-launch LAUNCH_MODES=func LAUNCH_SELFTEST_BAD=arrival | grep "^launch: FAIL .* has no clk_word arrival"
 	$(OPENROAD) -no_init -no_splash -threads 1 -exit -python scripts/lef_antenna.py --selftest-bad \
 	  | grep "^lef_antenna: ERROR pin selftest_absent_pin is not in the database"
