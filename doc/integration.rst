@@ -215,7 +215,8 @@ Spare cells and the revision
 ----------------------------
 
 Both levels carry spare cells in their base layers, so that a logic fix after tape-out needs new metal masks only.
-The spares stand in groups on a regular grid, placed and fixed before global placement and marked ``dont_touch``,
+The spares stand in groups on a regular grid, placed and fixed before global placement and marked ``dont_touch``
+(the flops only after the ECO's last repair, since the resizer cannot buffer a net into a held pin),
 with more groups beside the control logic that a fix is most likely to touch: the register file, the frame
 sequencer and the frame builder at the top, and the readout arbiter, the loss counters and the trigger summary in
 the partition. Each group holds the cells below. Instances are named ``ulf_spare_NN_KIND_I``.

@@ -203,6 +203,8 @@ since the top's clock tree step otherwise changes with the environment's size an
 | `make checks-selftest` | Each own check run on a bad input, to see it fail |
 | `make LEVEL-metal-eco ECO_EDITS=FILE` | A metal-only ECO of a level's final database from an edit file, into the flow variant `metal_eco`, described in the document "Metal-only ECO"; no stage of the flow |
 | `make cell-account` | The cells that each stage adds at both levels, by source (also run by `make signoff`) |
+| `make spare-table` | The spare cells of both levels by type, with their reach, each spare flop's clock leaf, chain and reset, the revision's ID cells and a picture with the spares marked, in `build/checks/spare_table` (also run by `make signoff`) |
+| `make base-digest` | A digest of each level's base layers (every layer ahead of Metal1 in the kit's layer properties) in its final GDS, against which a metal-only change is held |
 | `make compare-builds OTHER=FOLDER` | Two builds of one commit compared stage by stage at both levels (DEF of every database, GDS, netlists and views), with a table in `build/checks/compare_builds` |
 | `make port-launch` | The top's earliest launch into the partition's input pins at fast, after sign-off (also run by `make signoff`) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff`, each checked against its database |
