@@ -182,7 +182,7 @@ dict for {bit name} $id_bits {
       lappend errors "ID cell $pair, the pair of $name, is not in the database"
       continue
     }
-    if {[[$tie findITerm $pin] getNet] ne "NULL"} {
+    if {[ulf_metal_joined [$tie findITerm $pin]]} {
       incr connected
     }
   }

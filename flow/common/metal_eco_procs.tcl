@@ -186,3 +186,12 @@ proc ulf_metal_rerouted {start now} {
   }
   return $names
 }
+
+# Tell whether an output pin drives anything, since synthesis leaves the unused tie of an ID pair on a net of its own
+proc ulf_metal_joined {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0}]
+}

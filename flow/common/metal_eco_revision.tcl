@@ -26,7 +26,7 @@ foreach bit [lsort -integer [dict keys $pairs]] {
   }
   set on {}
   dict for {side pin} $pins {
-    if {[[[dict get $pairs $bit $side] findITerm $pin] getNet] ne "NULL"} {
+    if {[ulf_metal_joined [[dict get $pairs $bit $side] findITerm $pin]]} {
       lappend on $side
     }
   }
@@ -38,8 +38,14 @@ foreach bit [lsort -integer [dict keys $pairs]] {
   set wanted [expr {($revision >> $bit) & 1}]
   if {$wanted != $value} {
     set from [dict get $pairs $bit $on]
-    set to [dict get $pairs $bit [expr {$wanted ? "high" : "low"}]]
-    lappend lines "move [$from getName]/[dict get $pins $on] [$to getName]/[dict get $pins [expr {$wanted ? "high" : "low"}]]"
+    set side [expr {$wanted ? "high" : "low"}]
+    set to [dict get $pairs $bit $side]
+
+    # Free the other tie's output from its own unloaded net first
+    if {[[$to findITerm [dict get $pins $side]] getNet] ne "NULL"} {
+      lappend lines "disconnect [$to getName]/[dict get $pins $side]"
+    }
+    lappend lines "move [$from getName]/[dict get $pins $on] [$to getName]/[dict get $pins $side]"
   }
 }
 if {$revision >> [dict size $pairs] != 0} {
@@ -51,5 +57,6 @@ set file [open $::env(ULF_METAL_EDITS) w]
 puts $file "# Revision [format 0x%X $current] to [format 0x%X $revision] in ULF_ID"
 puts $file [join $lines "\n"]
 close $file
-puts "revision: [format 0x%X $current] in the database, [llength $lines] bits move for [format 0x%X $revision],\
+puts "revision: [format 0x%X $current] in the database, [llength [lsearch -all $lines move*]] bits move for\
+  [format 0x%X $revision],\
   edits in $::env(ULF_METAL_EDITS)"
