@@ -2,7 +2,8 @@
 
 source [file join [file dirname [file normalize [info script]]] flat_load.tcl]
 
-# Count drivers without parasitics, leaving out outputs that drive no net, such as the tree's dummy loads
+# Count drivers without parasitics, leaving out outputs that drive no net or a net without loads, such as the
+# tree's dummy loads and the unused tie of each ID pair, which sign-off's extraction leaves out
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -17,7 +18,8 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [sta::find_pin $name]
-  if {$pin ne "NULL" && [$pin net] eq "NULL"} {
+  if {$pin ne "NULL" && ([$pin net] eq "NULL" || [llength [get_pins -quiet -of_objects [$pin net] -filter "direction == input"]]
+      + [llength [get_ports -quiet -of_objects [$pin net] -filter "direction == output"]] == 0)} {
     incr floating
     continue
   }
@@ -26,7 +28,7 @@ foreach line [split $annotation "\n"] {
     puts "flat: unannotated driver $name"
   }
 }
-puts "flat: $unannotated unannotated drivers, $floating outputs without a net left out"
+puts "flat: $unannotated unannotated drivers, $floating outputs without a net or a load left out"
 set found 0
 foreach {line count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
   incr found $count
