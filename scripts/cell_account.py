@@ -23,7 +23,7 @@ STAGES = [
     ("1_synth", "base/1_synth.odb", "synthesis", ""),
     ("2_1_floorplan", "base/2_1_floorplan.odb", "tie fan-out, synthesis buffers removed, scan flops", ""),
     ("2_floorplan", "base/2_floorplan.odb", "rows and power grid", ""),
-    ("3_1_place_gp_skip_io", "base/3_1_place_gp_skip_io.odb", "scan stitching", ""),
+    ("3_1_place_gp_skip_io", "base/3_1_place_gp_skip_io.odb", "spare cells, scan stitching", ""),
     ("3_3_place_gp", "base/3_3_place_gp.odb", "port buffers, timing-driven global placement", ""),
     ("3_4_place_resized", "base/3_4_place_resized.odb", "repair_design", ""),
     ("3_5_place_dp", "base/3_5_place_dp.odb", "detailed placement", ""),
@@ -44,6 +44,8 @@ STAGES = [
 
 # Source of a cell added after synthesis: group, source, instance name, master
 RULES = [
+    ("spares", "spare cell", r"ulf_spare_\d+_(?!tie_)", r"sg13g2_"),
+    ("spares", "spare tie", r"ulf_spare_\d+_tie_", r"sg13g2_tielo$"),
     ("tie cells", "tie fan-out", r"", r"sg13g2_tie(hi|lo)$"),
     ("port buffers", "input", r"input\d+$", r"sg13g2_buf_"),
     ("port buffers", "output", r"output\d+$", r"sg13g2_buf_"),
@@ -79,8 +81,8 @@ RULES = [
     ("decap", "decap", r"", r"sg13g2_decap_"),
     ("tap", "tap", r"", r"sg13g2_tap"),
 ]
-GROUPS = ["synthesis", "tie cells", "port buffers", "repair_design", "setup repair", "SRAM pin buffers", "clock tree",
-          "hold repair", "antenna diodes", "fill", "decap", "tap", "macros", "unclassified"]
+GROUPS = ["synthesis", "tie cells", "spares", "port buffers", "repair_design", "setup repair", "SRAM pin buffers",
+          "clock tree", "hold repair", "antenna diodes", "fill", "decap", "tap", "macros", "unclassified"]
 NOT_COUNTED = {"antenna diodes", "fill", "decap", "tap", "macros"}
 
 
