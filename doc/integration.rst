@@ -294,10 +294,13 @@ tie net and joining them, and its output, to the fix's nets.
 
 The grid pitch follows from the weakest spare's drive. At slow, ``sg13g2_o21ai_1`` reaches 0.8 ns of output
 transition (80% of the 1.0 ns limit) at 0.051 pF, which is 279 um of wire at the flow's estimate of 0.173 fF/um
-beyond one gate load (``scripts/spare_reach.tcl``). The partition's grid of 180 um by 280 um puts every site within
-239 um of a group. The top's groups stand in 7 columns of about 430 um across the three free bands above the
-partitions (below, between and above the rows of interleaver SRAMs), which keeps each site of the bands within
-271 um. A wire to a spare further away needs the ``buf`` of a group on the way.
+beyond one gate load (``scripts/spare_reach.tcl``). The partition's grid of 180 um by 280 um puts every row site
+within 224 to 238 um of a spare of each type (release 1.7, ``make spare-table``). The top's groups stand in 7 columns
+of about 430 um in the three free bands above the partitions (below, between and above the rows of interleaver
+SRAMs). Above the partitions every row site lies within 325 to 340 um of a spare of each type, the worst beside the
+SRAMs at the die's west and east edges, which is beyond the 279 um. The top's rows in the channels between the
+partitions and along the south edge hold only repeaters and lie up to 1,715 um from a spare. A wire to a spare
+further away than 279 um needs the ``buf`` of a group on the way.
 
 The low four bits of ``ULF_ID`` are the revision, 0x1 in this release. Each bit comes from an ID cell beside the
 register file, a tie-high and tie-low pair (``u_register_file.g_revision[i].u_id.u_high`` and ``u_low``) of which

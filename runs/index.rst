@@ -264,3 +264,12 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - 0
      - 0 router
      - not measured
+   * - :doc:`release_1_7`
+     - both levels
+     - release 1.7, sign-off of both levels; spare cells, ID cells, fixed flow environment, two equal builds
+     - +0.458 (partition), +0.504 (top)
+     - 0.000
+     - +0.043 (partition), +0.039 (top)
+     - 0
+     - 0 router, 0 deck
+     - 405,058 (partition), 420,743 (top)

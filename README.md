@@ -6,23 +6,25 @@ frames at the top (`cesena_ulf`), interleaves the frames through SRAM and sends 
 8.8 Gb/s, with a word clock of 133.33 MHz. Every lane block also carries an 8-bit trigger field of its
 partition at a fixed latency of seven cycles. The design holds 15 two-port 256x32 SRAMs.
 
-<img src="runs/images/release_1_6_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
+<img src="runs/images/release_1_7_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
 
-**Release 1.6 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for
+**Release 1.7 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for
 the top `cesena_ulf`, and `signoff/pending` is empty.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 writes the partition's timing views from sign-off's extraction of each corner, where release 1.5 took
-the flow's typical extraction for all three, and so lays the top out again on views that give the partition
-outputs as the flat design does. Its top ECO also resizes, in the second round, the drivers of transitions that the
-first round's buffering left over their limit, after the first run of this release failed the top's electrical
-check at one SRAM pin. The flat sessions now read one SPEF merged from both levels', and a new check compares hold
-through the views with flat (`runs/cesena_ulf_11_view_extraction.rst`). Release 1.5 bounded the top's register
-clock pins, release 1.4 gave the views a transition limit for each input, and release 1.3 recovered cells and
-power and set each level in its real context. No release after 1.2 changes function, outline or target. Release
-1.6's figures come from one uninterrupted run of `make -k -j2 signoff` and then `make handoff` at commit
-`9fb655f`, from a clean checkout with an empty build folder, recorded in `runs/release_1_6.rst`.
+Release 1.7 carries spare cells in the base layers of both levels, 391 in the partition and 412 at the top, and
+takes the revision in the low four bits of `ULF_ID` from four ID cells beside the register file, so that a logic
+fix after tape-out needs metal masks only (`doc/integration.rst`, section "Spare cells and the revision"; the
+document "Metal-only ECO" describes the ECO stage). Each flow step runs at a fixed path with a fixed environment,
+and two clean builds of the release's commit from two checkout paths, with environments of 1.4 and 41 kB, gave
+equal databases at every stage of both levels. The partition's global route keeps its clock nets off Metal2, which
+removed the 112 register-path hold buffers of a detoured clock net (`runs/ulf_group_08_global_route_hold.rst`), and
+the top's ECO checks the typical corner at the partition inputs and the nets into each cell that it upsizes. A new
+check compares setup through the partition's slow view with flat. No release after 1.2 changes function, outline
+or target, and `ULF_ID` still reads `0xCE51`. Release 1.7's figures come from one uninterrupted run of
+`make -k -j2 signoff` and then `make handoff` at commit `4cd1c8e`, from a clean checkout with an empty build folder,
+recorded in `runs/release_1_7.rst`.
 
 ```
 SIGNOFF PASS ulf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -33,6 +35,7 @@ Releases:
 
 | Release | Run at commit | Tag, on commit | Record | Sign-off |
 |---|---|---|---|---|
+| 1.7 | `4cd1c8e` | `v1.7`, @TAG@ | `runs/release_1_7.rst` | both levels PASS; the spare table fails on two top spare flops that the flow upsized |
 | 1.6 | `9fb655f` | `v1.6`, `be08e53` | `runs/release_1_6.rst` | both levels PASS; a first run at `42f54e7` failed the top's transition limit at one SRAM pin |
 | 1.5 | `c38ccb0` | `v1.5`, `091ba29` | `runs/release_1_5.rst` | both levels PASS |
 | 1.4 | `4db2478` | none | `runs/release_1_4.rst` | both levels PASS; a second build of its commit failed the top's clock slew at one pin |
@@ -42,75 +45,90 @@ Releases:
 | 1.0 | `102723a` | `v1.0`, `730d294` | `runs/release_1_0.rst` | partition PASS, top FAIL on hold at two scan data inputs (-0.041 ns) |
 
 A clone of the repository carries no tags. Each tag's commit adds the release record, the README and the run's
-generated documents to the run's commit. Release 1.6's record, README and generated documents follow its run
-commit on main.
+generated documents to the run's commit. Release 1.7's record, README and generated documents follow its run
+commit on main, with later fixes of two own checks (the flat sessions and the cell account) and of the metal-only
+ECO stage, which no flow step runs (`runs/release_1_7.rst`).
 
 ## Targets and results
 
-Every layout figure below comes from the release 1.6 run.
+Every layout figure below comes from the release 1.7 run.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Word clock, partition | 133.33 MHz (7.5 ns), slow and fast, every mode | setup +0.625 ns, hold +0.041 ns | signoff `slack` |
-| Word clock, top | as above | setup +0.828 ns, hold +0.053 ns | signoff `slack` |
+| Word clock, partition | 133.33 MHz (7.5 ns), slow and fast, every mode | setup +0.458 ns, hold +0.043 ns | signoff `slack` |
+| Word clock, top | as above | setup +0.504 ns, hold +0.039 ns | signoff `slack` |
 | Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.828 ns, hold +0.053 ns | `make checks`, `doc/flat_timing.rst` |
 | Sustained readout | 224 bits a cycle | 224.00 | signoff `bench`, `+test=workload` |
 | Trigger latency | at most 7 cycles, constant | 7 in every block | signoff `bench` |
 | Die outline | 3,080.72 um x 2,060.72 um within 0.1% | 3080.72 um x 2060.72 um | signoff `goals` |
 | Partition outline | 727.68 um x 1,417.50 um within 0.1% | 727.68 um x 1417.50 um | signoff `goals` |
-| Port skew of `clk_word` at the top | at most 0.5 ns (with macros) | 0.379 ns in func at slow (the same in mbist) | signoff `clocks` |
-| Clock slew at typical | at most 150 ps | partition 135.0 ps, top 113.6 ps | signoff `clocks` |
-| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.064%, top 0.547% | signoff `ir` |
+| Port skew of `clk_word` at the top | at most 0.5 ns (with macros) | 0.402 ns in func at slow (the same in mbist) | signoff `clocks` |
+| Clock slew at typical | at most 150 ps | partition 114.0 ps, top 121.5 ps | signoff `clocks` |
+| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.054%, top 0.530% | signoff `ir` |
 | DRC and LVS | clean, no waiver | 0 and 0 markers, LVS pass | signoff `drc`, `lvs` |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | signoff `coverage` |
-| Power, sustained workload | reported | partition 40.6 mW, top 270.9 mW (typical) | signoff `power` |
+| Power, sustained workload | reported | partition 41.3 mW, top 275.2 mW (typical) | signoff `power` |
+| Spare cells | a metal-only fix | partition 391 (2.02% of placed cells), top 412 (2.21%) | `make spare-table` |
+| Two builds of one commit | equal databases | 72 of 72 stages equal at both levels | `make compare-builds` |
 
 ## Cells
 
 Cells at synthesis and as placed in the final databases (`scripts/cell_counts.py`, and by source
-`make cell-account`), releases 1.2 to 1.6. Buffers include port buffers, fanout and slew repair, SRAM pin
-buffers, the clock tree and hold and delay cells. Antenna diodes, fill, decap and taps are not counted. The whole
-design counts the partition four times, against the roughly 74,000 cells that the requirements expect. The
-partition of releases 1.4 to 1.6 is release 1.3's layout.
+`make cell-account`), releases 1.2 to 1.7. Buffers include port buffers, fanout and slew repair, SRAM pin
+buffers, the clock tree and hold and delay cells. Spares and their tie cells are counted apart from the functional
+cells, and the top's tie cells include the revision's eight ID cells from release 1.7. Antenna diodes, fill, decap
+and taps are not counted. The whole design counts the partition four times, against the roughly 74,000 cells that
+the requirements expect. The partition of releases 1.4 to 1.6 is release 1.3's layout.
 
-| Level | Release | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Cells |
-|---|---|---|---|---|---|---|---|
-| `ulf_group` | 1.2 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 13,487 |
-| `ulf_group` | 1.2 | placed | 7,544 | 3,761 | 6,934 | 3,274 | 21,513 |
-| `ulf_group` | 1.3 to 1.6 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 13,487 |
-| `ulf_group` | 1.3 to 1.6 | placed | 7,544 | 3,761 | 6,973 | 762 | 19,040 |
-| `cesena_ulf` | 1.2 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
-| `cesena_ulf` | 1.2 | placed | 4,479 | 3,282 | 8,703 | 3,169 | 19,633 |
-| `cesena_ulf` | 1.3 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
-| `cesena_ulf` | 1.3 | placed | 4,479 | 3,282 | 8,492 | 1,522 | 17,775 |
-| `cesena_ulf` | 1.4 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
-| `cesena_ulf` | 1.4 | placed | 4,479 | 3,282 | 8,524 | 1,520 | 17,805 |
-| `cesena_ulf` | 1.5 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
-| `cesena_ulf` | 1.5 | placed | 4,479 | 3,282 | 8,529 | 1,520 | 17,810 |
-| `cesena_ulf` | 1.6 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 9,094 |
-| `cesena_ulf` | 1.6 | placed | 4,479 | 3,282 | 8,582 | 1,515 | 17,858 |
-| whole design | 1.2 | synthesis | | | | | 63,042 |
-| whole design | 1.2 | placed | | | | | 105,685 |
-| whole design | 1.3 | synthesis | | | | | 63,042 |
-| whole design | 1.3 | placed | | | | | 93,935 |
-| whole design | 1.4 | synthesis | | | | | 63,042 |
-| whole design | 1.4 | placed | | | | | 93,965 |
-| whole design | 1.5 | synthesis | | | | | 63,042 |
-| whole design | 1.5 | placed | | | | | 93,970 |
-| whole design | 1.6 | synthesis | | | | | 63,042 |
-| whole design | 1.6 | placed | | | | | 94,018 |
+| Level | Release | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Spares | Spare ties | Cells |
+|---|---|---|---|---|---|---|---|---|---|
+| `ulf_group` | 1.2 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 0 | 0 | 13,487 |
+| `ulf_group` | 1.2 | placed | 7,544 | 3,761 | 6,934 | 3,274 | 0 | 0 | 21,513 |
+| `ulf_group` | 1.3 to 1.6 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 0 | 0 | 13,487 |
+| `ulf_group` | 1.3 to 1.6 | placed | 7,544 | 3,761 | 6,973 | 762 | 0 | 0 | 19,040 |
+| `ulf_group` | 1.7 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 0 | 0 | 13,487 |
+| `ulf_group` | 1.7 | placed | 7,544 | 3,761 | 6,758 | 770 | 391 | 115 | 19,339 |
+| `cesena_ulf` | 1.2 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 0 | 0 | 9,094 |
+| `cesena_ulf` | 1.2 | placed | 4,479 | 3,282 | 8,703 | 3,169 | 0 | 0 | 19,633 |
+| `cesena_ulf` | 1.3 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 0 | 0 | 9,094 |
+| `cesena_ulf` | 1.3 | placed | 4,479 | 3,282 | 8,492 | 1,522 | 0 | 0 | 17,775 |
+| `cesena_ulf` | 1.4 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 0 | 0 | 9,094 |
+| `cesena_ulf` | 1.4 | placed | 4,479 | 3,282 | 8,524 | 1,520 | 0 | 0 | 17,805 |
+| `cesena_ulf` | 1.5 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 0 | 0 | 9,094 |
+| `cesena_ulf` | 1.5 | placed | 4,479 | 3,282 | 8,529 | 1,520 | 0 | 0 | 17,810 |
+| `cesena_ulf` | 1.6 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 0 | 0 | 9,094 |
+| `cesena_ulf` | 1.6 | placed | 4,479 | 3,282 | 8,582 | 1,515 | 0 | 0 | 17,858 |
+| `cesena_ulf` | 1.7 | synthesis | 4,515 | 3,282 | 1,307 | 10 | 0 | 0 | 9,114 |
+| `cesena_ulf` | 1.7 | placed | 4,515 | 3,282 | 8,738 | 1,538 | 412 | 121 | 18,606 |
+| whole design | 1.2 | synthesis | | | | | | | 63,042 |
+| whole design | 1.2 | placed | | | | | | | 105,685 |
+| whole design | 1.3 | synthesis | | | | | | | 63,042 |
+| whole design | 1.3 | placed | | | | | | | 93,935 |
+| whole design | 1.4 | synthesis | | | | | | | 63,042 |
+| whole design | 1.4 | placed | | | | | | | 93,965 |
+| whole design | 1.5 | synthesis | | | | | | | 63,042 |
+| whole design | 1.5 | placed | | | | | | | 93,970 |
+| whole design | 1.6 | synthesis | | | | | | | 63,042 |
+| whole design | 1.6 | placed | | | | | | | 94,018 |
+| whole design | 1.7 | synthesis | | | | | | | 63,062 |
+| whole design | 1.7 | placed | | | | | | | 95,962 |
 
 Release 1.3 placed 93,935 cells against 105,685 in release 1.2. Shared tie cells took 11,695 of the 16,265 tie
 cells (the ties of SRAM pins stay beside their macros), and the top's hold buffers fell from 818 to 325 once the
 scan chains follow the clock tree. The partition's hold buffers stayed at about 610: those on scan data fell from
 157 to 7, but those at its channel inputs rose with the measured launch (-0.03 ns), and 110 register-to-register
-hold buffers appeared at global route, whose cause was not found. The top added about 250 buffers to meet the
+hold buffers appeared at global route (a clock net that the global router detoured, found in release 1.7). The top added about 250 buffers to meet the
 partitions' input transition limits. Release 1.4 places 30 more cells at the top: 61 more hold buffers, since
 the views now give the partitions' outputs as early as the top's clock makes them, and fewer fanout, slew and wire
 buffers on another clock tree. Release 1.5 gives 4 more clock pins a buffer of their own and has 1 more hold
 buffer. Release 1.6, laid out again at the top, places 48 more cells there: 59 more long-wire and 17 more slew
 buffers, 12 fewer clock tree buffers, 13 fewer SRAM pin buffers, 12 fewer hold buffers and no clock pin with a
-buffer of its own. Flip-flops behind a clock gate: 86.8% in a partition, 38.0% at the top.
+buffer of its own. Flip-flops behind a clock gate: 86.8% in a partition, 38.0% at the top. Release 1.7 adds 391 spares
+with 115 tie cells to each partition and 412 with 121 to the top. Without them the partition places 18,833 cells,
+207 fewer than release 1.6, since its clock nets now keep off Metal2 at global route and the repair there added 25
+hold buffers where it had added 161. The top places 18,073, 215 more, of them 156 buffers on its new placement and
+36 logic cells at synthesis, where the revision bits are no longer constants. The whole design places 95,962 cells
+with the spares and 93,405 without.
 
 ## Power
 
@@ -121,11 +139,13 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 |---|---|---|---|---|---|---|---|---|
 | `ulf_group` | 1.2 | 13.0 | 13.4 | 4.3 | 14.8 | 0.0 | 0.007 | 45.5 |
 | `ulf_group` | 1.3 to 1.6 | 7.9 | 13.4 | 4.6 | 14.8 | 0.0 | 0.006 | 40.6 |
+| `ulf_group` | 1.7 | 8.4 | 13.8 | 4.4 | 14.8 | 0.0 | 0.006 | 41.3 |
 | `cesena_ulf` | 1.2 | 25.1 | 19.9 | 8.0 | 56.5 | 182.1 | 0.008 | 291.7 |
 | `cesena_ulf` | 1.3 | 24.6 | 20.0 | 7.4 | 56.5 | 162.5 | 0.007 | 271.0 |
 | `cesena_ulf` | 1.4 | 24.8 | 20.1 | 7.3 | 56.5 | 162.5 | 0.007 | 271.2 |
 | `cesena_ulf` | 1.5 | 24.8 | 20.2 | 7.3 | 56.5 | 162.5 | 0.007 | 271.3 |
 | `cesena_ulf` | 1.6 | 24.4 | 20.1 | 7.5 | 56.5 | 162.5 | 0.007 | 270.9 |
+| `cesena_ulf` | 1.7 | 25.6 | 20.2 | 7.8 | 56.5 | 165.2 | 0.008 | 275.2 |
 
 ## Known limits
 
@@ -137,9 +157,10 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   (`runs/cesena_ulf_11_view_extraction.rst`). Release 1.6's views read sign-off's extraction of their corner, and the
   flat sessions one merged SPEF: both give the top worst setup +0.828 ns and hold +0.053 ns. Through the fast view,
   hold behind the partition outputs reads at most 0.2 ps better than flat (`make check-view-hold`); at the channel
-  inputs the fast view reads worse than flat. Through the slow view, setup behind the partition outputs reads on
-  release 1.6's layouts at most 13 ps better than flat, at `scan_out[7]` with 1.69 ns of slack, and more than 5 ps
-  better at 6 of 1,172 ends (`make check-view-setup`, which allows 20 ps). At the 1,956 checked partition inputs
+  inputs the fast view reads worse than flat. Through the slow view, setup behind the partition outputs reads at
+  most 13 ps better than flat on release 1.6's layouts and 19 ps on release 1.7's, at `scan_out[7]` with 1.68 ns of
+  slack, where a weak partition driver sees a long top net (`make check-view-setup`, which allows 20 ps, so its
+  margin there is 1 ps). At the 1,956 checked partition inputs
   the slow view reads setup 22 to 116 ps better than flat, more where the top delivers a slower transition at the
   pin, and 1.85 ns better at `rst_word_n`, whose max-delay path ends at a check that takes the partition's clock
   latency. That comparison (`make check-view-setup-inputs`) fails on release 1.6's build and is kept out of
@@ -150,31 +171,44 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   and keeps a smaller size where a larger one would take a net into the cell over that margin or a slack below zero.
   The buffers that the second round adds at partition pins and register clock pins, and its hold buffers, have no
   parasitics until sign-off extracts them, and sign-off is the only check on them.
-- A second build of release 1.4's commit, with a larger environment, gave the top another clock tree, and its
-  sign-off failed the clock slew limit at one pin (188 ps at typical, `runs/release_1_4.rst`). Release 1.5's ECO
+- The top's clock tree step orders some choices by memory address, so up to release 1.6 the top's tree changed with
+  the environment's size and the checkout's path (`runs/cesena_ulf_09_repeatable_tree.rst`; release 1.6's two top
+  builds gave clock slews of 113.6 and 83.5 ps). Each flow step now runs in a mount namespace at a fixed path with a
+  fixed environment (`scripts/fixed_run.sh`), and two clean builds of release 1.7's commit from two checkout paths
+  with environments of 1.4 and 41 kB gave equal databases at every stage of both levels (`runs/release_1_7.rst`).
+  Another machine can still differ where its tools or their paths differ, which was not tried. Release 1.5's ECO
   bounds register clock pins at 0.15 ns at slow, a figure that restates sign-off's 150 ps limit at typical by hand,
-  since that limit is the tool's own rule and in no file that the flow reads. Release 1.6's top was built twice,
-  on two clock trees (the second with a 40 kB larger environment, its sign-off limited to the layout and timing
-  groups): setup +0.828 and +0.914 ns, hold +0.053 and +0.050 ns, port skew 0.379 and 0.371 ns, clock slew 113.6
-  and 83.5 ps (`runs/release_1_6.rst`). No second clean build of the whole release was made.
-- The top's clock tree step orders some choices by memory address. The flow runs with address randomization off, so
-  a rebuild from the same path repeats, but another checkout path or environment can give another top
-  (`runs/cesena_ulf_09_repeatable_tree.rst`).
-- The whole design holds 94,018 cells as placed against the 74,000 that the requirements expect. What holds it
+  since that limit is the tool's own rule and in no file that the flow reads.
+- The whole design holds 93,405 functional cells as placed (95,962 with the spares) against the 74,000 that the
+  requirements expect. What holds it
   above: the fanout limit of 8, which sign-off keeps on every net, so the mode and scan enables and the wide
   decoded nets need buffer trees (about 11,400 buffers from placement); one buffer at each switching port, which
   sign-off wants (4,300 with the 1,600 channel pins); the SRAM pin buffers (2,560); and the hold buffers at the
   partitions' input ports, which the top's measured launch still needs (about 490 a partition).
-- The partition's setup margin is +0.625 ns, against +0.926 ns in release 1.2, because each input now carries
-  0.30 pF of top wire behind its driver; its worst paths start at inputs. Its clock slew at typical is 135.0 ps of
-  150, against 70.3 ps with the `sg13g2_buf_16` tree.
-- The top's worst setup path in release 1.6 runs between its own registers, from `u_sequencer.kind_valid[2]` to
-  `g_lane[1].u_lane.payload[16]` in func at slow (+0.828 ns). In release 1.5 it was the test input `scan_in[6]`
-  into `u_group0/scan_in[2]` (+0.551 ns), and in release 1.3 the memory-test data broadcast from
-  `u_bist_collar.expected[0]` to the SRAMs' BIST data pins (+0.340 ns, 2.2 ns in release 1.2); why that tree came
-  out slower there was not found.
+- The partition's setup margin is +0.458 ns, against +0.625 ns in release 1.6 and +0.926 ns in release 1.2. Its
+  worst paths start at inputs, which carry 0.30 pF of top wire behind their drivers, and in release 1.7 the worst,
+  `bunch_count[1]` into `bunch[1]`, passes a hold delay cell of 1.13 ns at slow that the input's hold budget needs.
+  Its clock slew at typical is 114.0 ps of 150, against 70.3 ps with the `sg13g2_buf_16` tree.
+- The top's worst setup path in release 1.7 is the memory-test data broadcast from `u_bist_collar.expected[0]` to
+  `A_BIST_DIN[31]` of interleaver SRAM 6 in func and mbist at slow (+0.504 ns), through a chain of 14 buffers. It
+  was the worst in release 1.3 too (+0.340 ns, 2.2 ns in release 1.2); why that tree comes out slow on some
+  placements was not found. In release 1.6 the worst ran from `u_sequencer.kind_valid[2]` to
+  `g_lane[1].u_lane.payload[16]` (+0.828 ns).
 - The top's clock tree keeps `sg13g2_buf_16`; smaller buffers were not tried there, since its clock slew was 125 of
-  150 ps when that was decided (113.6 ps in release 1.6).
+  150 ps when that was decided (121.5 ps in release 1.7).
+- The spare flops can be marked `dont_touch` only after the ECO's last repair: held from the tree on, they stopped
+  the top's repair after the tree with RSZ-3006, since the resizer fails rather than skip a net whose load pin is
+  held. Until then they are only fixed in place, and the resizer upsized 2 of the top's 52 spare flops to
+  `sg13g2_sdfrbpq_2` on long scan links (none in the partition), so `make spare-table` fails on them. They are still
+  spare scan flops on their clock leaves and chains. A fix that keeps them at their drive would give each spare
+  flop a buffer of its own on its scan output, which the scan stitching and reordering would have to know; it was
+  not made.
+- Antenna repair sets every cell on a net that it repairs to PLACED, so the flow fixes the spare and ID cells again
+  after global and detailed routing and after each ECO routing step (2 cells in release 1.7's top). A spare moved by
+  the repair's legalization in between would not be noticed; the spare table checks status and cell, not place.
+- The metal-only ECO routes the changed nets incrementally, but the detailed router rips up other nets near its
+  work: the revision trial changed 4 nets and rerouted 49 (`runs/release_1_7.rst`). Its result needs sign-off's
+  timing as well as the layout checks, and the trial ran only `frozen`, `routing`, `antenna`, `drc` and `lvs`.
 - Sign-off, the flow, the views and the flat sessions read the platform's standard cells (Liberty 0.1.3). The
   kit's own copy (0.1.4) reads hold about 0.035 ns worse at fast on the paths into the partitions.
 
