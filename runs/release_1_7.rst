@@ -31,8 +31,8 @@ clean checkout (``/work/release17``) with an empty build folder, on 15 cores, be
    * - Own checks, generated documents, cell account, spare table, port launch; ``make -k -j2 signoff`` exits 2
        (the flat sessions, the cell account and the spare table failed, below)
      - 19:44:24
-   * - ``make handoff`` exits 0
-     - @HANDOFF_END@
+   * - ``make handoff`` exits 0, 6 of 6 views of each level checked against its database
+     - 20:01:53
 
 The sign-off lines::
 
@@ -288,6 +288,19 @@ the load of their clock pins (2.94 fF each at 1.2 V and 133.33 MHz) added: 0.30 
 
 .. image:: images/release_1_7_cesena_ulf_spares.png
    :width: 640
+
+Sign-off's ``structure`` check passed at both levels with no ``[[allow]]`` entry: with the spares and the ID cells
+in place it found no unlisted constant output or unread input. ``equiv``, ``rtl`` and ``gatesim`` passed at both
+levels, and so did the scan shift of all chains, spare flops included.
+
+Other items of this release
+---------------------------
+
+- The partition's global route added 25 hold buffers, against 161 in release 1.6, with its clock nets kept on Metal3
+  to Metal5 (``runs/ulf_group_08_global_route_hold.rst``).
+- The top ECO's second round checked the partition inputs at typical as well as slow and fast, and buffered 3 of
+  them; its transition repair resized 10 of 12 drivers over 80% of a load's limit and held none smaller for the
+  nets into them (``runs/cesena_ulf_12_eco_resize_checks.rst``).
 
 Base layers
 -----------

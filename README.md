@@ -24,7 +24,9 @@ the top's ECO checks the typical corner at the partition inputs and the nets int
 check compares setup through the partition's slow view with flat. No release after 1.2 changes function, outline
 or target, and `ULF_ID` still reads `0xCE51`. Release 1.7's figures come from one uninterrupted run of
 `make -k -j2 signoff` and then `make handoff` at commit `4cd1c8e`, from a clean checkout with an empty build folder,
-recorded in `runs/release_1_7.rst`.
+recorded in `runs/release_1_7.rst`. Of the run's own checks, the spare table fails on two of the top's spare flops,
+which the flow upsized (known limits below), and the flat sessions and the cell account failed on the new cells and
+passed on the same build once those two checks were mended.
 
 ```
 SIGNOFF PASS ulf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
