@@ -37,7 +37,7 @@ Releases:
 
 | Release | Run at commit | Tag, on commit | Record | Sign-off |
 |---|---|---|---|---|
-| 1.7 | `4cd1c8e` | `v1.7`, @TAG@ | `runs/release_1_7.rst` | both levels PASS; the spare table fails on two top spare flops that the flow upsized |
+| 1.7 | `4cd1c8e` | `v1.7`, `bde20ff` | `runs/release_1_7.rst` | both levels PASS; the spare table fails on two top spare flops that the flow upsized |
 | 1.6 | `9fb655f` | `v1.6`, `be08e53` | `runs/release_1_6.rst` | both levels PASS; a first run at `42f54e7` failed the top's transition limit at one SRAM pin |
 | 1.5 | `c38ccb0` | `v1.5`, `091ba29` | `runs/release_1_5.rst` | both levels PASS |
 | 1.4 | `4db2478` | none | `runs/release_1_4.rst` | both levels PASS; a second build of its commit failed the top's clock slew at one pin |
