@@ -146,6 +146,101 @@ Worse than release 1.6, with their causes:
 - Power rose by 0.7 mW in the partition and 4.3 mW at the top, 2.7 mW of it the four partitions, with the spare
   flops' clock power below and the new trees and placements.
 
+Cells and power
+---------------
+
+Cells at synthesis and placed in the final databases (``scripts/cell_counts.py``), with the spares and their ties
+in columns of their own. The top's tie cells at synthesis are the eight ID cells and two others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Logic
+     - Flip-flops
+     - Buffers and delay cells
+     - Tie cells
+     - Spares
+     - Spare ties
+     - Cells
+   * - ``ulf_group``
+     - synthesis
+     - 7,544
+     - 3,761
+     - 2,180
+     - 2
+     - 0
+     - 0
+     - 13,487
+   * - ``ulf_group``
+     - placed
+     - 7,544
+     - 3,761
+     - 6,758
+     - 770
+     - 391
+     - 115
+     - 19,339
+   * - ``cesena_ulf``
+     - synthesis
+     - 4,515
+     - 3,282
+     - 1,307
+     - 10
+     - 0
+     - 0
+     - 9,114
+   * - ``cesena_ulf``
+     - placed
+     - 4,515
+     - 3,282
+     - 8,738
+     - 1,538
+     - 412
+     - 121
+     - 18,606
+   * - whole design
+     - placed
+     - 
+     - 
+     - 
+     - 
+     - 1,976
+     - 581
+     - 95,962
+
+Sign-off's power on the sustained workload at typical, in mW; the top's macro power holds its SRAMs and the four
+partitions at the partition's own figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock tree
+     - Registers
+     - Combinational
+     - SRAMs
+     - Partitions
+     - Leakage
+     - Total
+   * - ``ulf_group``
+     - 8.4
+     - 13.8
+     - 4.4
+     - 14.8
+     - 0.0
+     - 0.006
+     - 41.3
+   * - ``cesena_ulf``
+     - 25.6
+     - 20.2
+     - 7.8
+     - 56.5
+     - 165.2
+     - 0.008
+     - 275.2
+
 Own checks
 ----------
 
