@@ -216,8 +216,8 @@ revision-edits:
 	ULF_ROOT=$(CURDIR) ULF_METAL_START=$(call eco_start,cesena_ulf) ULF_REVISION=$(REVISION) ULF_METAL_EDITS=$(abspath $(EDITS)) \
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/common/metal_eco_revision.tcl
 
-# Show the metal-only ECO refusing bad edits, on a copy of the top with cells renamed as spare and ID cells and on the
-# top itself, which has no spare cells, and the revision edits written for that copy as in the worked example
+# Show the metal-only ECO refusing bad edits, on a copy of the top with cells renamed as spare, ID and case cells and
+# on a copy without spare cells, and the revision edits written for the first copy as in the worked example
 METAL_CASES := $(FLOW_WORK)/cesena_ulf/results/ihp-sg13g2/cesena_ulf/metal_eco_selftest
 metal_refuses = $(call orfs,cesena_ulf,metal_eco) FLOW_VARIANT=metal_eco_selftest run ULF_ECO_DIR=$(METAL_CASES) \
   ULF_METAL_START=$(1) ULF_METAL_EDITS=$(CURDIR)/tests/cases/metal_eco_bad.txt RUN_SCRIPT=$(CURDIR)/flow/common/metal_eco.tcl \
@@ -227,17 +227,17 @@ metal_refuses = $(call orfs,cesena_ulf,metal_eco) FLOW_VARIANT=metal_eco_selftes
 metal-eco-selftest:
 	rm -rf $(METAL_CASES)
 	mkdir -p $(METAL_CASES)
-	ULF_ODB=$(call eco_start,cesena_ulf) ULF_BAD_ODB=$(METAL_CASES)/renamed.odb \
+	ULF_ODB=$(call eco_start,cesena_ulf) ULF_BAD_ODB=$(METAL_CASES)/renamed.odb ULF_PLAIN_ODB=$(METAL_CASES)/plain.odb \
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/cases/metal_eco_renamed.tcl
 	@$(call metal_refuses,$(METAL_CASES)/renamed.odb,renamed)
 	@for message in "unknown operation 'resize'" "is left unconnected, and a cell that is neither spare nor ID" \
-	  "pin u_no_such_cell/A is not in the database" "net net950 has 2 drivers" "net net2201 has 1 loads and no driver" \
+	  "pin u_no_such_cell/A is not in the database" "net case_net_a has 2 drivers" "net case_net_b has 1 loads and no driver" \
 	  "/VDD is a supply pin" "revision bit 0 is on 0 of its two tie outputs" \
 	  "input ulf_spare_00_nand2_1/A of spare cell ulf_spare_00_nand2_1 is left unconnected" \
 	  "ulf_spare_00_inv_0 is named as a spare inv but is sg13g2_inv_1"; do \
 	  grep -qF "$$message" $(METAL_CASES)/renamed.log || { echo "metal-eco-selftest: FAIL, no error '$$message'"; exit 1; }; \
 	done
-	@$(call metal_refuses,$(call eco_start,cesena_ulf),plain)
+	@$(call metal_refuses,$(METAL_CASES)/plain.odb,plain)
 	@grep -q "the database has no spare cells" $(METAL_CASES)/plain.log || \
 	  { echo "metal-eco-selftest: FAIL, a database without spare cells was taken"; exit 1; }
 	$(MAKE) --no-print-directory revision-edits ECO_START=$(METAL_CASES)/renamed.odb REVISION=0x2 EDITS=$(METAL_CASES)/revision_2.txt

@@ -3,8 +3,29 @@
 read_db $::env(ULF_ODB)
 set block [ord::get_db_block]
 
+# Free the copy's cells and nets, and rename its own spare and ID cells out of the way
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+  set name [$inst getName]
+  if {[string match ulf_spare_* $name] || [string match u_register_file.g_revision* $name]} {
+    $inst rename "former_$name"
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+write_db $::env(ULF_PLAIN_ODB)
+puts "case: wrote $::env(ULF_PLAIN_ODB), a copy without spare or ID cells"
+
 proc cells_of {master} {
-  return [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]}}]
+  return [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] getName] eq $master &&
+    ![string match former_* [$inst getName]] ? $inst : [continue]}}]
+}
+
+# Tell whether a tie cell drives exactly one load
+proc single_load {tie} {
+  set net [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}]
 }
 
 # Pair each of the first tie-high cells with the nearest free tie-low cell within 20 um
@@ -40,6 +61,19 @@ foreach pair $pairs bit {0 1 2 3} {
     [$high findITerm L_HI] disconnect
   }
   puts "case: bit $bit on [expr {$bit == 0 ? [$high getName] : [$low getName]}], pair [$high getLocation] [$low getLocation]"
+}
+
+# Name the flop and the two single-load tie cells and their nets that the bad edits name
+[lindex [cells_of sg13g2_sdfrbpq_1] 0] rename case_flop
+set used [concat {*}$pairs]
+set singles [lmap tie [cells_of sg13g2_tiehi] {expr {$tie ni $used && [single_load $tie] ? $tie : [continue]}}]
+if {[llength $singles] < 2} {
+  puts "case: FAIL fewer than two tie-high cells with one load"
+  exit 1
+}
+foreach tie [lrange $singles 0 1] side {a b} {
+  $tie rename case_tie_$side
+  [[$tie findITerm L_HI] getNet] rename case_net_$side
 }
 
 # Name a NAND2 as a spare, and an inverter of the wrong size as another
