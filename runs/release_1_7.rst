@@ -483,4 +483,9 @@ What failed or was left open
   after the release commit; the release's flow does not run the stage.
 - ``make check-view-setup-inputs``, the comparison of setup at the partition inputs through the slow view against
   flat, is a known miss that stays out of ``make checks`` (README, known limits).
+- ``make checks-selftest`` on this run's build, at commit ``8f0fbe1``: every own check failed on its bad input,
+  the new ones too (view setup, base digest, build comparison, spare table), up to the last line, the metal-only
+  ECO's self-test. That self-test stopped on ODB-0370 (a held tie in its renamed copy), since it was written on
+  release 1.6's top, which had no spares. Commit ``2636507`` makes it run on a top with spares, and it then refused
+  every bad edit with its own message on this build.
 - Not done: a second build on another machine or as another user; timing, ``equiv`` and ``rtl`` of the trial ECO.
