@@ -85,12 +85,13 @@ the capacitance that the partition's file puts on its port nodes: at fast, 0.011
 partition behind one output (``runs/cesena_ulf_11_view_extraction.rst``). ``scripts/merge_spef.py`` writes the
 merged file from the hand-off SPEFs, as in ``python3 scripts/merge_spef.py --top cesena_ulf_fast_1p32V_m40C.spef
 --partition ulf_group_fast_1p32V_m40C.spef --instances u_group0 u_group1 u_group2 u_group3 --out flat.spef``.
-The partition's fast view gives hold at the top's endpoints behind the partition outputs within 7.7 ps below and
-0.2 ps above the flat design in release 1.6, which ``make check-view-hold`` checks on every build.
-Its slow view gives setup there within 0.7 ps below and 13 ps above the flat design in release 1.6, which
-``make check-view-setup`` checks. The 13 ps is at ``scan_out[7]``, where a weak partition driver sees a long top
-net, and has 1.69 ns of slack. At the partition inputs the slow view reads setup 22 to 116 ps better than flat, and
-1.85 ns better at ``rst_word_n``, so ``make check-view-setup-inputs`` fails there in release 1.6.
+The partition's fast view gives hold at the top's endpoints behind the partition outputs within 10.7 ps below and
+0.0 ps above the flat design in release 1.7, which ``make check-view-hold`` checks on every build. Its slow view
+gives setup there within 0.1 ps below and 19 ps above the flat design in release 1.7, which ``make
+check-view-setup`` checks with a tolerance of 20 ps. The 19 ps is at ``scan_out[7]``, where a weak partition driver
+sees a long top net, and has 1.68 ns of slack. At the partition inputs the slow view read setup 22 to 116 ps better
+than flat in release 1.6, and 1.85 ns better at ``rst_word_n``, so ``make check-view-setup-inputs`` fails there
+(not run on release 1.7).
 
 Clocks and resets
 -----------------
