@@ -89,9 +89,9 @@ The partition's fast view gives hold at the top's endpoints behind the partition
 0.0 ps above the flat design in release 1.7, which ``make check-view-hold`` checks on every build. Its slow view
 gives setup there within 0.1 ps below and 19 ps above the flat design in release 1.7, which ``make
 check-view-setup`` checks with a tolerance of 20 ps. The 19 ps is at ``scan_out[7]``, where a weak partition driver
-sees a long top net, and has 1.68 ns of slack. At the partition inputs the slow view read setup 22 to 116 ps better
-than flat in release 1.6, and 1.85 ns better at ``rst_word_n``, so ``make check-view-setup-inputs`` fails there
-(not run on release 1.7).
+sees a long top net, and has 1.68 ns of slack. At the partition inputs the slow view reads setup 19 ps to 1.82 ns better
+than flat in release 1.7 (median 30 ps, the most at ``rst_word_n``), so ``make check-view-setup-inputs`` fails
+there, at 1,951 of 1,956 pins.
 
 Clocks and resets
 -----------------

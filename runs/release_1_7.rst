@@ -482,7 +482,9 @@ What failed or was left open
 - The metal-only ECO trial's first try failed before any change (FLW-0987), as above. The stage's fix is on main
   after the release commit; the release's flow does not run the stage.
 - ``make check-view-setup-inputs``, the comparison of setup at the partition inputs through the slow view against
-  flat, is a known miss that stays out of ``make checks`` (README, known limits).
+  flat, is a known miss that stays out of ``make checks`` (README, known limits). Run on this build after the
+  release: ``FAIL 1951 partition input pins have more setup slack through the view than flat by over 0.02 ns,
+  highest +1.8223 at u_group1/rst_word_n`` (median +0.0297 ns; worst setup +1.0389 through the view, +0.9786 flat).
 - ``make checks-selftest`` on this run's build, at commit ``8f0fbe1``: every own check failed on its bad input,
   the new ones too (view setup, base digest, build comparison, spare table), up to the last line, the metal-only
   ECO's self-test. That self-test stopped on ODB-0370 (a held tie in its renamed copy), since it was written on
