@@ -163,10 +163,11 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   most 13 ps better than flat on release 1.6's layouts and 19 ps on release 1.7's, at `scan_out[7]` with 1.68 ns of
   slack, where a weak partition driver sees a long top net (`make check-view-setup`, which allows 20 ps, so its
   margin there is 1 ps). At the 1,956 checked partition inputs
-  the slow view reads setup 22 to 116 ps better than flat, more where the top delivers a slower transition at the
-  pin, and 1.85 ns better at `rst_word_n`, whose max-delay path ends at a check that takes the partition's clock
-  latency. That comparison (`make check-view-setup-inputs`) fails on release 1.6's build and is kept out of
-  `make checks` as a known miss: the views' check arcs do not follow the transition at the pin.
+  the slow view reads setup 19 ps to 1.82 ns better than flat on release 1.7's build (median 30 ps), more where
+  the top delivers a slower transition at the pin, and the most at `rst_word_n`, whose max-delay path ends at a
+  check that takes the partition's clock latency. That comparison (`make check-view-setup-inputs`) fails on the
+  builds of releases 1.6 and 1.7 and is kept out of `make checks` as a known miss: the views' check arcs do not
+  follow the transition at the pin.
 - The ECO's first round repairs transitions with `repair_design` on sign-off's parasitics of the routed layout, in
   which the nets that it makes have none; its second round resizes, on sign-off's extraction of the first round's
   routing, the drivers of pins over 80% of their limit (release 1.6's first run failed at one SRAM pin without it),
