@@ -157,13 +157,13 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 - Up to release 1.5 the views were written from the flow's typical extraction at every corner, and the flat
   sessions lost the capacitance on the partition's port nodes where OpenSTA joined the two levels' SPEF files
   (`runs/cesena_ulf_11_view_extraction.rst`). Release 1.6's views read sign-off's extraction of their corner, and the
-  flat sessions one merged SPEF: both give the top worst setup +0.828 ns and hold +0.053 ns. Through the fast view,
-  hold behind the partition outputs reads at most 0.2 ps better than flat (`make check-view-hold`); at the channel
+  flat sessions one merged SPEF: both give the top worst setup +0.828 ns and hold +0.053 ns, and in release 1.7
+  +0.504 and +0.039 ns. Through the fast view, hold behind the partition outputs reads at most 0.2 ps better than
+  flat in release 1.6 and 0.0 ps in release 1.7 (`make check-view-hold`); at the channel
   inputs the fast view reads worse than flat. Through the slow view, setup behind the partition outputs reads at
   most 13 ps better than flat on release 1.6's layouts and 19 ps on release 1.7's, at `scan_out[7]` with 1.68 ns of
   slack, where a weak partition driver sees a long top net (`make check-view-setup`, which allows 20 ps, so its
-  margin there is 1 ps). At the 1,956 checked partition inputs
-  the slow view reads setup 19 ps to 1.82 ns better than flat on release 1.7's build (median 30 ps), more where
+  margin there is 1 ps). At the 1,956 checked partition inputs the slow view reads setup 19 ps to 1.82 ns better than flat on release 1.7's build (median 30 ps), more where
   the top delivers a slower transition at the pin, and the most at `rst_word_n`, whose max-delay path ends at a
   check that takes the partition's clock latency. That comparison (`make check-view-setup-inputs`) fails on the
   builds of releases 1.6 and 1.7 and is kept out of `make checks` as a known miss: the views' check arcs do not
