@@ -11,7 +11,7 @@ partition inputs and re-checks the nets into each cell that it upsizes (``runs/c
 No function, outline or target changed, and ``ULF_ID`` still reads ``0xCE51``.
 
 The release is one uninterrupted run of ``make -k -j2 signoff`` and then ``make handoff`` at commit ``4cd1c8e``, in a
-clean checkout (``/work/release17``) with an empty build folder, on 15 cores, beside the second build below.
+clean checkout with an empty build folder, on 15 cores, beside the second build below.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +44,8 @@ The sign-off lines::
 Two builds of one commit
 ------------------------
 
-A second clean checkout of ``4cd1c8e`` at ``/work/second_build_of_release_1_7_from_a_longer_path`` (a path 34
-characters longer) ran ``make -k flow ulf_group-views`` from 17:13:25 to 19:00:11, with a 40 kB variable added to
+A second clean checkout of ``4cd1c8e``, at a path 34 characters longer than the release's and with its build folder
+at another path, ran ``make -k flow ulf_group-views`` from 17:13:25 to 19:00:11, with a 40 kB variable added to
 its environment (41,413 bytes against about 1,400 for the release). ``make compare-builds`` then wrote the DEF of
 every stage database of both builds and compared them, with netlists, views and GDS::
 
