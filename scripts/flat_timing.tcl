@@ -2,8 +2,9 @@
 
 source [file join [file dirname [file normalize [info script]]] flat_load.tcl]
 
-# Count drivers without parasitics, leaving out outputs that drive no net or a net without loads, such as the
-# tree's dummy loads and the unused tie of each ID pair, which sign-off's extraction leaves out
+# Count drivers without parasitics, leaving out outputs that drive no net or a net with no other pin or port, such as
+# the tree's dummy loads and the unused tie of each ID pair, which sign-off's extraction leaves out. A hierarchical
+# pin counts, so that a partition output stays in the count.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -18,8 +19,8 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [sta::find_pin $name]
-  if {$pin ne "NULL" && ([$pin net] eq "NULL" || [llength [get_pins -quiet -of_objects [$pin net] -filter "direction == input"]]
-      + [llength [get_ports -quiet -of_objects [$pin net] -filter "direction == output"]] == 0)} {
+  if {$pin ne "NULL" && ([$pin net] eq "NULL" || [llength [get_pins -quiet -of_objects [$pin net]]] == 1
+      && [llength [get_ports -quiet -of_objects [$pin net]]] == 0)} {
     incr floating
     continue
   }
