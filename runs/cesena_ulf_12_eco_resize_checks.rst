@@ -77,3 +77,11 @@ Results
      - 3 (one ``sg13g2_buf_16`` more, +45 um2)
 
 Not run: the first round, the views, the other sign-off checks and the flat sessions. This was not a release run.
+
+Layout
+------
+
+The top after this run of the ECO's second round:
+
+.. image:: images/cesena_ulf_12_eco_resize_checks.png
+   :width: 640

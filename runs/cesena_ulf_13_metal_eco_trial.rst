@@ -78,3 +78,11 @@ What is left open:
 * The revision edits, spare cells and the partition's ECO were not routed, since no database has those cells yet.
   ``make metal-eco-selftest`` ran the edit checks and the revision edit generator on a copy of this top with tie
   cells renamed as revision bits.
+
+Layout
+------
+
+The top after the dry run; no cell moved, so the cells stand as in release 1.6:
+
+.. image:: images/cesena_ulf_13_metal_eco_trial.png
+   :width: 640

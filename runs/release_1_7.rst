@@ -41,6 +41,11 @@ The sign-off lines::
 
 ``signoff/pending`` is empty.
 
+The routed top of the release, with its four partitions below the interleaver band:
+
+.. image:: images/release_1_7_cesena_ulf.png
+   :width: 640
+
 Two builds of one commit
 ------------------------
 
@@ -446,7 +451,7 @@ netlist at their places, with no pin joined, and the DEF lists the same 62,371 c
 counts 49 rerouted nets where sign-off counts 67; the difference was not traced. The trial's netlist reads
 revision 0x2 from ``u_low`` of bit 0 and ``u_high`` of bit 1. ``scripts/base_digest.py`` on the trial's GDS gave
 the release's digest of the top's base layers (``6a837f43...``). The trial took from 19:06 to 19:30, 6 minutes of it
-the ECO stage and 18 minutes sign-off's DRC.
+the ECO stage and 18 minutes sign-off's DRC. No cell moved, so the trial's layout picture is the release's.
 
 Main's RTL keeps revision 0x1. Not run on the trial: timing, ``equiv`` and ``rtl`` against the changed RTL.
 

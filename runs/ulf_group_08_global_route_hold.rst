@@ -73,3 +73,11 @@ nothing was added, and the path came out at +0.572 ns once routed.
 
 On the new layout, ``signoff run --only timing -D variant=base`` passed all eight of its checks, among them
 clocks and electrical. The ECO, the views, the top and the full sign-off were not run on it.
+
+Layout
+------
+
+The routed partition of this run, with the clock nets kept on Metal3 to Metal5 (base variant, before the ECO):
+
+.. image:: images/ulf_group_08_global_route_hold.png
+   :width: 320
