@@ -470,8 +470,10 @@ What failed or was left open
   checkout again.
 - The flat sessions failed in the run, each on 4 unannotated drivers: the unused tie of each ID pair but bit 0's,
   whose nets have no load and so no parasitics from sign-off's extraction. Commit ``e4abb73`` leaves drivers of nets
-  without loads out of the count, as outputs without a net were already. On this run's build the six sessions then
-  passed, with worst setup +0.504 ns and hold +0.039 ns, as sign-off gives through the views::
+  without loads out of the count, as outputs without a net were already, and commit ``98756db`` narrows that to
+  nets with no other pin, hierarchical pins included, so that a partition output stays counted. On this run's build
+  the six sessions then passed with either commit, with worst setup +0.504 ns and hold +0.039 ns, as sign-off gives
+  through the views::
 
      mode   corner  setup_wns  setup_tns  hold_wns  hold_tns  endpoints  setup_failing  hold_failing  unannotated  result
      func   slow    0.504      0.000      0.219     0.000     48420      0              0             0            PASS
