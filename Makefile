@@ -49,10 +49,10 @@ inputs_floorplan = $(FLOW_WORK)/$(1)/floorplan/outline.mk $(FLOW_WORK)/$(1)/floo
   flow/$(1)/pdn.tcl flow/$(1)/config.mk:Floorplan \
   $(wildcard flow/$(1)/supply_pins.tcl flow/$(1)/id_cells.tcl) \
   $(if $(filter cesena_ulf,$(1)),$(addprefix $(FLOW_WORK)/ulf_group/views/,$(GROUP_VIEWS)))
-inputs_gp = flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl flow/common/share_ties.tcl \
+inputs_gp = flow/common/scan_stitch.tcl flow/common/scan_procs.tcl flow/common/connect_supplies.tcl flow/common/share_ties.tcl \
   flow/common/spares.tcl flow/$(1)/spare_sites.tcl $(wildcard flow/$(1)/place_*.tcl) flow/$(1)/config.mk:Placement
 inputs_place = flow/$(1)/config.mk:Placement
-inputs_cts = flow/common/post_cts.tcl flow/common/sram_pin_buffers.tcl flow/common/scan_reorder.tcl \
+inputs_cts = flow/common/post_cts.tcl flow/common/sram_pin_buffers.tcl flow/common/scan_reorder.tcl flow/common/scan_procs.tcl \
   $(wildcard flow/$(1)/*_cts.tcl) flow/$(1)/config.mk:Clock\ tree
 inputs_route = flow/$(1)/config.mk:Routing flow/common/fix_spares.tcl $(wildcard flow/$(1)/partition_diodes.tcl flow/$(1)/pre_global_route.tcl)
 inputs_final = flow/$(1)/config.mk:Final

@@ -169,6 +169,9 @@ checks-selftest:
 	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/spare_table.py --flow $(FLOW_WORK) --level ulf_group \
 	  --selftest-bad gated --out build/checks/spare_table/selftest.rst \
 	  | grep "^spare_table: ERROR ulf_group: ulf_spare_00_flop_0 is clocked through clock gate"
+	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/spare_table.py --flow $(FLOW_WORK) --level ulf_group \
+	  --selftest-bad scan --out build/checks/spare_table/selftest.rst \
+	  | grep "^spare_table: ERROR ulf_group: ulf_spare_00_flop_0 has no scan buffer on its Q"
 	$(MAKE) --no-print-directory port-launch LAUNCH_MODES=func LAUNCH_SELFTEST_BAD=arrival | grep "^launch: FAIL .* has no clk_word arrival"
 	$(OPENROAD) -no_init -no_splash -threads 1 -exit -python scripts/lef_antenna.py --selftest-bad \
 	  | grep "^lef_antenna: ERROR pin selftest_absent_pin is not in the database"

@@ -48,7 +48,7 @@ def count_netlist(path):
 
 
 def count_odb(path):
-    """Count by master, and the spare cells with their ties in a column of their own"""
+    """Count by master, and the spare cells apart from the ties and scan buffers that serve them"""
     if not path.is_file():
         fail(f"no database {path}")
     db = odb.dbDatabase.create()
@@ -58,7 +58,7 @@ def count_odb(path):
     for inst in block.getInsts():
         name = kind(inst.getMaster().getName())
         if inst.getName().startswith("ulf_spare_"):
-            name = "spare ties" if name == "ties" else "spares"
+            name = "spares" if re.match(r"ulf_spare_\d+_(?!tie_|scan_)", inst.getName()) else "spare support"
         counts[name] = counts.get(name, 0) + 1
     if not counts:
         fail(f"no cells in {path}")
@@ -71,7 +71,7 @@ def main():
     parser.add_argument("--variant", default="eco")
     args = parser.parse_args()
 
-    columns = ["logic", "flops", "buffers", "ties", "spares", "spare ties", "physical", "macros"]
+    columns = ["logic", "flops", "buffers", "ties", "spares", "spare support", "physical", "macros"]
     rows = []
     totals = {"synthesis": 0, "placed": 0}
     for level in LEVELS:
@@ -84,13 +84,13 @@ def main():
             totals[stage] += cells * INSTANCES[level]
             say(f"{level} {stage}: {cells} cells, {counts}")
 
-    print("| Level | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Spares | Spare ties | Cells "
+    print("| Level | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Spares | Spare ties and scan buffers | Cells "
           "| Fill, decap, diodes | Macros |")
     print("|---|---|---|---|---|---|---|---|---|---|---|")
     for level, stage, counts, cells in rows:
         print(f"| `{level}` | {stage} | {counts.get('logic', 0):,} | {counts.get('flops', 0):,} | "
               f"{counts.get('buffers', 0):,} | {counts.get('ties', 0):,} | {counts.get('spares', 0):,} | "
-              f"{counts.get('spare ties', 0):,} | {cells:,} | {counts.get('physical', 0):,} | {counts.get('macros', 0):,} |")
+              f"{counts.get('spare support', 0):,} | {cells:,} | {counts.get('physical', 0):,} | {counts.get('macros', 0):,} |")
     print(f"| whole design | synthesis | | | | | | | {totals['synthesis']:,} | | |")
     print(f"| whole design | placed | | | | | | | {totals['placed']:,} | | |")
     say(f"PASS whole design {totals['synthesis']} cells at synthesis, {totals['placed']} placed, "

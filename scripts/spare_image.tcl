@@ -9,13 +9,13 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible false
 
 # Highlight the spares by type, and the revision's ID cells apart (green gates, yellow buffers, cyan flops,
-# magenta ties)
+# magenta ties and the flops' scan buffers)
 set groups {
   0 {ulf_spare_*_inv_* ulf_spare_*_nand2_* ulf_spare_*_nor2_* ulf_spare_*_a21oi_* ulf_spare_*_o21ai_*
      ulf_spare_*_xor2_* ulf_spare_*_mux2_*}
   1 {ulf_spare_*_buf_*}
   2 {ulf_spare_*_flop_*}
-  3 {ulf_spare_*_tie_*}
+  3 {ulf_spare_*_tie_* ulf_spare_*_scan_*}
   4 {u_register_file.g_revision*.u_id.u_high u_register_file.g_revision*.u_id.u_low}
 }
 set total 0

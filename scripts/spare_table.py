@@ -28,8 +28,9 @@ KINDS = {
     "buf": "sg13g2_buf_4",
     "flop": "sg13g2_sdfrbpq_1",
 }
-TIE_MASTER = "sg13g2_tielo"
-SPARE_NAME = re.compile(r"^ulf_spare_(\w+?)_(" + "|".join(list(KINDS) + ["tie"]) + r")_(\d+)$")
+# Cells that serve the spares: the groups' tie cells, and a buffer behind each flop that drives its scan link
+SUPPORT = {"tie": "sg13g2_tielo", "scan": "sg13g2_buf_2"}
+SPARE_NAME = re.compile(r"^ulf_spare_(\w+?)_(" + "|".join(list(KINDS) + list(SUPPORT)) + r")_(\d+)$")
 CHAINS = 4
 STEP_UM = 5.0
 # Groups that hold only slow-control flops, and the revision's tie pairs
@@ -253,6 +254,17 @@ def break_block(block, level, selftest):
         clock.connect(gated)
         flops[0].setDoNotTouch(held)
         say(f"self-test: {flops[0].getName()} clocked from gated net {gated.getName()}")
+    elif selftest == "scan":
+        if not flops:
+            stop(f"{level}: self-test finds no spare flop")
+        buffer = block.findInst(flops[0].getName().replace("_flop_", "_scan_"))
+        if buffer is None:
+            stop(f"{level}: self-test finds no scan buffer of {flops[0].getName()}")
+        held = buffer.isDoNotTouch()
+        buffer.setDoNotTouch(False)
+        buffer.findITerm("A").disconnect()
+        buffer.setDoNotTouch(held)
+        say(f"self-test: {buffer.getName()} taken off the Q of {flops[0].getName()}")
     elif selftest == "revision" and REVISION_BITS[level]:
         pair = {}
         for inst in block.getInsts():
@@ -280,7 +292,7 @@ def check_level(level, path, loads, selftest):
 
     # Sort the spares by group and type
     spares = []
-    ties = []
+    support = {kind: [] for kind in SUPPORT}
     placed = 0
     groups = defaultdict(Counter)
     for inst in sorted(block.getInsts(), key=lambda i: i.getName()):
@@ -295,21 +307,24 @@ def check_level(level, path, loads, selftest):
             continue
         group, kind = match.group(1), match.group(2)
         groups[group][kind] += 1
-        expected = TIE_MASTER if kind == "tie" else KINDS[kind]
+        expected = SUPPORT.get(kind) or KINDS[kind]
         if master != expected:
             error(level, f"{inst.getName()} is {master}, not {expected}")
-        (ties if kind == "tie" else spares).append((inst, group, kind))
-    say(f"{level}: {len(spares)} spare cells and {len(ties)} ties in {len(groups)} groups, {placed} placed cells")
+        (support[kind] if kind in SUPPORT else spares).append((inst, group, kind))
+    ties = support["tie"]
+    scan_buffers = support["scan"]
+    say(f"{level}: {len(spares)} spare cells, {len(ties)} ties and {len(scan_buffers)} scan buffers in "
+        f"{len(groups)} groups, {placed} placed cells")
 
     # Hold every spare fixed and untouchable
-    for inst, group, kind in spares + ties:
+    for inst, group, kind in spares + ties + scan_buffers:
         if not inst.isFixed():
             error(level, f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
         if not inst.isDoNotTouch():
             error(level, f"{inst.getName()} is not dont_touch")
 
     # Find every type in the level and in each group
-    slow_control = sorted(group for group, counts in groups.items() if set(counts) <= {"flop", "tie"})
+    slow_control = sorted(group for group, counts in groups.items() if set(counts) <= {"flop", *SUPPORT})
     for kind in KINDS:
         if not any(counts[kind] for counts in groups.values()):
             error(level, f"no spare {kind}")
@@ -388,6 +403,15 @@ def check_level(level, path, loads, selftest):
             error(level, f"{name} SCE comes from {enable_root}, not scan_en")
         if name not in position:
             error(level, f"{name} is on no scan chain")
+        q_net = inst.findITerm("Q").getNet()
+        buffer = block.findInst(name.replace("_flop_", "_scan_"))
+        if buffer is None or q_net is None or buffer.findITerm("A").getNet() is None \
+                or buffer.findITerm("A").getNet().getName() != q_net.getName():
+            error(level, f"{name} has no scan buffer on its Q")
+        elif buffer.findITerm("X").getNet() is None or not any(
+                load.isInputSignal() for load in buffer.findITerm("X").getNet().getITerms()) \
+                and not buffer.findITerm("X").getNet().getBTerms():
+            error(level, f"{name}'s scan buffer {buffer.getName()} drives nothing")
         chain, index, length = position.get(name, (None, None, None))
         x, y = centre(inst, units)
         flop_rows.append({
@@ -426,8 +450,9 @@ def check_level(level, path, loads, selftest):
             + ("none" if reach is None else f"{reach[0]:.1f} um at ({reach[1]:.1f}, {reach[2]:.1f})")
             + ("" if upper is None else f", above the partitions {upper[0]:.1f} um at ({upper[1]:.1f}, {upper[2]:.1f})"))
 
-    count_row = {"level": level, "spares": len(spares), "ties": len(ties), "placed": placed,
-                 "share": 100.0 * (len(spares) + len(ties)) / placed if placed else 0.0}
+    count_row = {"level": level, "spares": len(spares), "ties": len(ties), "scan_buffers": len(scan_buffers),
+                 "placed": placed,
+                 "share": 100.0 * (len(spares) + len(ties) + len(scan_buffers)) / placed if placed else 0.0}
     id_rows, revision = check_revision(block, level)
     return {"types": type_rows, "counts": count_row, "flops": flop_rows, "ids": id_rows, "revision": revision,
             "band_floor": band_floor, "path": path}
@@ -508,8 +533,9 @@ def write_report(path, results):
     text.append(f"The reach is the largest Manhattan distance from a row site (sampled every {STEP_UM:g} um, outside "
                 "macros) to the centre of the nearest spare of the type. The maximum load is that of the output pin "
                 "in the slow Liberty. Placed cells are counted as in the cell counts, without fill, decap, diodes, "
-                "taps and macros, and the share counts the spares with their ties. A flop's position counts from "
-                "scan_in, and its clock port is where the clock pin leads up through the tree.")
+                "taps and macros, and the share counts the spares with their ties and the flops' scan buffers. "
+                "A flop's position counts from scan_in, and its clock port is where the clock pin leads up through "
+                "the tree.")
     for result in results:
         if result["band_floor"] is not None:
             text[-1] += (f" At {result['counts']['level']} the reach is also given over the rows above "
@@ -526,9 +552,10 @@ def write_report(path, results):
                            "Worst site (um)", "Reach above partitions (um)", "Worst site (um)"],
                           rows))
     text += ["Counts", "------", ""]
-    text.append(rst_table(["Level", "Spare cells", "Spare ties", "Placed cells", "Share (%)"],
-                          [[r["counts"]["level"], r["counts"]["spares"], r["counts"]["ties"], r["counts"]["placed"],
-                            f"{r['counts']['share']:.2f}"] for r in results]))
+    text.append(rst_table(["Level", "Spare cells", "Spare ties", "Scan buffers", "Placed cells", "Share (%)"],
+                          [[r["counts"]["level"], r["counts"]["spares"], r["counts"]["ties"],
+                            r["counts"]["scan_buffers"], r["counts"]["placed"], f"{r['counts']['share']:.2f}"]
+                           for r in results]))
     text += ["Spare flops", "-----------", ""]
     text.append(rst_table(["Level", "Flop", "Location (um)", "Clock net", "Clock driver", "Clock port", "Chain",
                            "Position", "Reset net", "Reset driver", "SCE on scan_en"],
@@ -556,14 +583,15 @@ def write_csv(path, results):
     with path.open("w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["level", "type", "cell", "drive", "max_load_pf", "count", "used", "reach_um", "worst_site",
-                         "band_reach_um", "band_worst_site", "spare_cells", "spare_ties", "placed_cells",
-                         "share_percent"])
+                         "band_reach_um", "band_worst_site", "spare_cells", "spare_ties", "scan_buffers",
+                         "placed_cells", "share_percent"])
         for result in results:
             counts = result["counts"]
             for row in result["types"]:
                 writer.writerow([row["level"], row["type"], row["cell"], row["drive"], row["max_load_pf"],
                                  row["count"], row["used"], row["worst_um"], row["worst_at"], row["band_worst_um"],
-                                 row["band_worst_at"], counts["spares"], counts["ties"], counts["placed"],
+                                 row["band_worst_at"], counts["spares"], counts["ties"], counts["scan_buffers"],
+                                 counts["placed"],
                                  f"{counts['share']:.2f}"])
     flops = path.with_name(path.stem + "_flops.csv")
     with flops.open("w", newline="") as handle:
@@ -582,9 +610,10 @@ def main():
     parser.add_argument("--level", choices=LEVELS, action="append", help="one level only (default both)")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--csv", type=Path)
-    parser.add_argument("--selftest-bad", choices=["unfixed", "gated", "revision"],
+    parser.add_argument("--selftest-bad", choices=["unfixed", "gated", "revision", "scan"],
                         help="break the database read in memory: un-fix one spare, clock one spare flop from a gated "
-                             "net, or give revision bit 0 a load on each of its ID cells")
+                             "net, give revision bit 0 a load on each of its ID cells, or take one spare flop's scan "
+                             "buffer off its Q")
     args = parser.parse_args()
 
     loads = liberty_loads(PLATFORM / LIBERTY)

@@ -43,7 +43,7 @@ foreach chain $reordered {
       $scan_data disconnect
     }
     $scan_data connect $previous
-    set previous [ulf_output_net $block [$inst findITerm Q]]
+    set previous [ulf_scan_output_net $block $inst]
   }
   ulf_free_output $block "scan_out\[$c\]"
   [$block findBTerm "scan_out\[$c\]"] connect $previous

@@ -1,5 +1,7 @@
 # Scan chain order by clock leaf
 
+source $::env(ULF_ROOT)/flow/common/scan_procs.tcl
+
 set block [ord::get_db_block]
 set chain_count 4
 
@@ -32,7 +34,9 @@ proc ulf_scan_trace {block c} {
       lappend flops $inst
       set net [[$inst findITerm SCD] getNet]
     } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-      lappend repeaters $inst
+      if {![ulf_is_scan_buffer $inst]} {
+        lappend repeaters $inst
+      }
       set net [[$inst findITerm A] getNet]
     } else {
       utl::error FLW 963 "Scan chain $c meets $master [$inst getName]/$pin."
@@ -367,7 +371,7 @@ foreach flops $chains order $orders {
     }
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
-    $scan_data connect [[$previous findITerm Q] getNet]
+    $scan_data connect [ulf_scan_output_net $block $previous]
     incr changed
   }
   lappend changes $changed

@@ -1,5 +1,7 @@
 # Scan chain stitching by location
 
+source $::env(ULF_ROOT)/flow/common/scan_procs.tcl
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set chain_count 4
@@ -146,16 +148,6 @@ foreach chain $chains {
 }
 set chains $fixed_chains
 
-# Find or make the net on an output pin
-proc ulf_output_net {block iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[[$iterm getInst] getName]_scan_q"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # Take a scan output port off its tie cell and return its net
 proc ulf_free_output {block port} {
   set bterm [$block findBTerm $port]
@@ -191,7 +183,7 @@ foreach chain $chains {
       $scan_data disconnect
     }
     $scan_data connect $previous
-    set previous [ulf_output_net $block [$inst findITerm Q]]
+    set previous [ulf_scan_output_net $block $inst]
   }
   ulf_free_output $block "scan_out\[$c\]"
   [$block findBTerm "scan_out\[$c\]"] connect $previous

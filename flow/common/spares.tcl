@@ -2,9 +2,10 @@
 
 # Each group holds the cells that a small logic fix most often needs. Every input but a flop's clock, reset and scan
 # pins is on one of the group's own tie cells, at most 8 pins a tie as elsewhere in the flow, and the scan stitcher
-# joins the scan data. Groups sit at the sites in flow/LEVEL/spare_sites.tcl, placed before global placement, fixed
-# (FIRM) and dont_touch. The flops are held only later, since the scan stitcher, the tree builder and the repairs
-# still have to connect them, and the ECO holds them once its last repair is done (flow/common/eco_route.tcl).
+# joins the scan data and the outputs of the flops' scan buffers. Groups sit at the sites in
+# flow/LEVEL/spare_sites.tcl, placed before global placement, fixed (FIRM) and dont_touch. The flops are held only
+# later, since the scan stitcher, the tree builder and the repairs still have to connect them, and the ECO holds them
+# once its last repair is done (flow/common/eco_route.tcl).
 set ulf_spare_group {
   inv sg13g2_inv_2 2
   nand2 sg13g2_nand2_1 3
@@ -17,6 +18,11 @@ set ulf_spare_group {
   flop sg13g2_sdfrbpq_1 2
 }
 set ulf_spare_tie_fanout 8
+
+# Each spare flop drives the chain's next link through a buffer of its own, held like the gates, so that the resizer
+# has no reason to size the flop for a long link. The flops themselves cannot be held until the ECO's last repair,
+# and two of the top's were upsized in release 1.7's run. A fix that takes a flop joins its Q, where the buffer stays.
+set ulf_spare_scan_buffer sg13g2_buf_2
 
 source $::env(ULF_ROOT)/flow/$::env(DESIGN_NAME)/spare_sites.tcl
 
@@ -183,6 +189,7 @@ proc ulf_new_net {block name} {
 
 # Build each group: its cells, then its ties beside them
 set tie_master [$db findMaster sg13g2_tielo]
+set scan_buffer_master [$db findMaster $ulf_spare_scan_buffer]
 set total 0
 set group 0
 set held {}
@@ -221,6 +228,13 @@ foreach site $ulf_spare_sites {
           }
         }
         lappend tied $iterm
+      }
+      if {$kind eq "flop"} {
+        set buffer [odb::dbInst_create $block $scan_buffer_master "${prefix}_scan_$i"]
+        set q_net [ulf_new_net $block "${prefix}_flop_${i}_q"]
+        [$inst findITerm Q] connect $q_net
+        [$buffer findITerm A] connect $q_net
+        lappend members $buffer
       }
     }
   }
