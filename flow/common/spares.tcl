@@ -234,6 +234,7 @@ foreach site $ulf_spare_sites {
         set q_net [ulf_new_net $block "${prefix}_flop_${i}_q"]
         [$inst findITerm Q] connect $q_net
         [$buffer findITerm A] connect $q_net
+        [$buffer findITerm X] connect [ulf_new_net $block "${prefix}_scan_${i}_out"]
         lappend members $buffer
       }
     }
