@@ -45,7 +45,7 @@ STAGES = [
 # Source of a cell added after synthesis: group, source, instance name, master
 RULES = [
     ("spares", "spare cell", r"ulf_spare_\d+_(?!tie_|scan_)", r"sg13g2_"),
-    ("spares", "spare flop's scan buffer", r"ulf_spare_\d+_scan_", r"sg13g2_buf_2$"),
+    ("spares", "spare flop's scan buffer", r"ulf_spare_\d+_scan_", r"sg13g2_buf_\d+$"),
     ("spares", "spare tie", r"ulf_spare_\d+_tie_", r"sg13g2_tielo$"),
     ("tie cells", "tie fan-out", r"", r"sg13g2_tie(hi|lo)$"),
     ("port buffers", "input", r"input\d+$", r"sg13g2_buf_"),

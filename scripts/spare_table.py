@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -28,8 +29,9 @@ KINDS = {
     "buf": "sg13g2_buf_4",
     "flop": "sg13g2_sdfrbpq_1",
 }
-# Cells that serve the spares: the groups' tie cells, and a buffer behind each flop that drives its scan link
-SUPPORT = {"tie": "sg13g2_tielo", "scan": "sg13g2_buf_2"}
+# Cells that serve the spares: the groups' tie cells, and a buffer behind each flop that drives its scan link, which
+# the flow may size
+SUPPORT = {"tie": "sg13g2_tielo", "scan": "sg13g2_buf_*"}
 SPARE_NAME = re.compile(r"^ulf_spare_(\w+?)_(" + "|".join(list(KINDS) + list(SUPPORT)) + r")_(\d+)$")
 CHAINS = 4
 STEP_UM = 5.0
@@ -308,7 +310,7 @@ def check_level(level, path, loads, selftest):
         group, kind = match.group(1), match.group(2)
         groups[group][kind] += 1
         expected = SUPPORT.get(kind) or KINDS[kind]
-        if master != expected:
+        if not fnmatch.fnmatchcase(master, expected):
             error(level, f"{inst.getName()} is {master}, not {expected}")
         (support[kind] if kind in SUPPORT else spares).append((inst, group, kind))
     ties = support["tie"]
@@ -422,6 +424,7 @@ def check_level(level, path, loads, selftest):
             "reset_net": reset.getNet().getName() if reset.getNet() else "none",
             "reset_driver": describe(driver(reset.getNet()), reset.getNet()), "reset_root": root,
             "scan_enable": "yes" if on_enable else "no",
+            "scan_buffer": buffer.getMaster().getName() if buffer is not None else "none",
         })
     say(f"{level}: {len(flop_rows)} spare flops traced")
 
@@ -558,10 +561,10 @@ def write_report(path, results):
                            for r in results]))
     text += ["Spare flops", "-----------", ""]
     text.append(rst_table(["Level", "Flop", "Location (um)", "Clock net", "Clock driver", "Clock port", "Chain",
-                           "Position", "Reset net", "Reset driver", "SCE on scan_en"],
+                           "Position", "Reset net", "Reset driver", "SCE on scan_en", "Scan buffer"],
                           [[f["level"], f["flop"], f"({f['x_um']}, {f['y_um']})", f["clock_net"], f["clock_driver"],
                             f["clock_root"], f["chain"], f["position"], f["reset_net"], f["reset_driver"],
-                            f["scan_enable"]] for r in results for f in r["flops"]]))
+                            f["scan_enable"], f["scan_buffer"]] for r in results for f in r["flops"]]))
     for result in results:
         if not result["ids"]:
             continue

@@ -2,8 +2,7 @@
 
 # Masters of the spare cells by the kind in their names
 set ::ulf_spare_masters [dict create inv sg13g2_inv_2 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 a21oi sg13g2_a21oi_1 \
-  o21ai sg13g2_o21ai_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 buf sg13g2_buf_4 flop sg13g2_sdfrbpq_1 tie sg13g2_tielo \
-  scan sg13g2_buf_2]
+  o21ai sg13g2_o21ai_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 buf sg13g2_buf_4 flop sg13g2_sdfrbpq_1 tie sg13g2_tielo]
 set ::ulf_id_pattern {g_revision\\?\[(\d+)\\?\][./]u_id[./]u_(high|low)$}
 
 # Find an instance by its name as written, with its brackets escaped as the database keeps them, or unescaped
@@ -44,6 +43,10 @@ proc ulf_metal_class {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[regexp {^ulf_spare_\d+_([a-z0-9]+)_\d+$} $name -> kind]} {
+    # A spare flop's scan buffer carries its chain, and the flow may have sized it: a cell like any other
+    if {$kind eq "scan"} {
+      return cell
+    }
     if {![dict exists $::ulf_spare_masters $kind]} {
       return "error: $name is named as a spare cell of kind $kind, which no spare cell has"
     }

@@ -19,9 +19,10 @@ set ulf_spare_group {
 }
 set ulf_spare_tie_fanout 8
 
-# Each spare flop drives the chain's next link through a buffer of its own, held like the gates, so that the resizer
-# has no reason to size the flop for a long link. The flops themselves cannot be held until the ECO's last repair,
-# and two of the top's were upsized in release 1.7's run. A fix that takes a flop joins its Q, where the buffer stays.
+# Each spare flop drives the chain's next link through a buffer of its own beside it, so that the resizer has no
+# reason to size the flop for a long link: the flops cannot be held until the ECO's last repair, and two of the top's
+# were upsized in release 1.7's run. The buffer is fixed but held only with the flops, since hold repair, given a
+# held buffer, stops on the flop's Q (RSZ-3009). A fix that takes a flop joins its Q, where the buffer stays.
 set ulf_spare_scan_buffer sg13g2_buf_2
 
 source $::env(ULF_ROOT)/flow/$::env(DESIGN_NAME)/spare_sites.tcl
@@ -257,7 +258,7 @@ foreach site $ulf_spare_sites {
   # Place the flops first, then the gates and ties around them
   foreach inst [concat $members $ties] {
     ulf_place_near $inst $cx $cy
-    if {![string match *_flop_* [$inst getName]]} {
+    if {![string match *_flop_* [$inst getName]] && ![string match *_scan_* [$inst getName]]} {
       lappend held $inst
     }
   }
