@@ -217,7 +217,8 @@ Spare cells and the revision
 
 Both levels carry spare cells in their base layers, so that a logic fix after tape-out needs new metal masks only.
 The spares stand in groups on a regular grid, placed and fixed before global placement and marked ``dont_touch``
-(the flops only after the ECO's last repair, since the resizer cannot buffer a net into a held pin),
+(the flops and their scan buffers only after the ECO's last repair, since the resizer cannot buffer a net into a
+held pin),
 with more groups beside the control logic that a fix is most likely to touch: the register file, the frame
 sequencer and the frame builder at the top, and the readout arbiter, the loss counters and the trigger summary in
 the partition. Each group holds the cells below. Instances are named ``ulf_spare_NN_KIND_I``.
@@ -286,12 +287,15 @@ the partition. Each group holds the cells below. Instances are named ``ulf_spare
      - 52
      - A state bit or a pipeline stage
 
-The partition has 23 groups and the top 24, with four more flops on ``clk_sc`` beside the register port's
+The partition has 23 groups and the top 26, with four more flops on ``clk_sc`` beside the register port's
 slow-control side. Every input of a spare is on one of its group's own tie-low cells (at most eight pins each),
-and every output is open. A spare flop is a scan flop clocked from the ungated tree of its clock, reset by the
+and every gate's output is open. A spare flop is a scan flop clocked from the ungated tree of its clock, reset by the
 synchronized reset of its domain, with its data input tied low and its scan input on a scan chain, so that a fix
-that takes one changes no clock tree, scan chain or reset tree. Taking a spare means cutting its inputs from the
-tie net and joining them, and its output, to the fix's nets.
+that takes one changes no clock tree, scan chain or reset tree. Its ``Q`` drives a buffer of its own beside it,
+``ulf_spare_NN_scan_I`` (``sg13g2_buf_2`` as placed, which the flow may size), directly or through the hold buffers
+that the flow adds there, and that buffer drives the chain's next link, so that the flow never sizes the flop for a
+long scan wire. Taking a spare means cutting its inputs from the
+tie net and joining them, and its output, to the fix's nets; a flop's ``Q`` keeps its scan buffer.
 
 The grid pitch follows from the weakest spare's drive. At slow, ``sg13g2_o21ai_1`` reaches 0.8 ns of output
 transition (80% of the 1.0 ns limit) at 0.051 pF, which is 279 um of wire at the flow's estimate of 0.173 fF/um

@@ -13,8 +13,9 @@ Spare and ID cells
 
 Spare cells are named ``ulf_spare_<group>_<kind>_<index>``. Each of their inputs is on a tie net, from a tie-low
 cell ``ulf_spare_<group>_tie_<index>``, except the flops' ``CLK``, ``RESET_B``, ``SCE`` and ``SCD``, which are on the
-clock, reset and scan chain. Their outputs are open, apart from each flop's ``Q``, which feeds the next flop's
-``SCD``.
+clock, reset and scan chain. Their outputs are open, apart from each flop's ``Q``, which drives the flop's scan
+buffer ``ulf_spare_<group>_scan_<index>`` (directly or through hold buffers), which drives the chain's next link. The stage treats a scan buffer as an
+ordinary cell, since the flow may have sized it.
 
 .. list-table::
    :header-rows: 1

@@ -405,10 +405,9 @@ def check_level(level, path, loads, selftest):
             error(level, f"{name} SCE comes from {enable_root}, not scan_en")
         if name not in position:
             error(level, f"{name} is on no scan chain")
-        q_net = inst.findITerm("Q").getNet()
         buffer = block.findInst(name.replace("_flop_", "_scan_"))
-        if buffer is None or q_net is None or buffer.findITerm("A").getNet() is None \
-                or buffer.findITerm("A").getNet().getName() != q_net.getName():
+        source, inversions = logic_root(buffer.findITerm("A")) if buffer is not None else ("none", 0)
+        if source != f"{name}/Q" or inversions % 2:
             error(level, f"{name} has no scan buffer on its Q")
         elif buffer.findITerm("X").getNet() is None or not any(
                 load.isInputSignal() for load in buffer.findITerm("X").getNet().getITerms()) \
