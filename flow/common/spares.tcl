@@ -21,8 +21,10 @@ set ulf_spare_tie_fanout 8
 
 # Each spare flop drives the chain's next link through a buffer of its own beside it, so that the resizer has no
 # reason to size the flop for a long link: the flops cannot be held until the ECO's last repair, and two of the top's
-# were upsized in release 1.7's run. The buffer is fixed but held only with the flops, since hold repair, given a
-# held buffer, stops on the flop's Q (RSZ-3009). A fix that takes a flop joins its Q, where the buffer stays.
+# were upsized in release 1.7's run. The buffer is placed with its group but left movable, and it is fixed and held
+# only with the flops once the ECO's last repair is done: hold repair, given a held buffer, stops on the flop's Q
+# (RSZ-3009), and the resizer, given a fixed one, sized it over its fixed neighbours (DPL-0033). A fix that takes a
+# flop joins its Q, where the buffer stays.
 set ulf_spare_scan_buffer sg13g2_buf_2
 
 source $::env(ULF_ROOT)/flow/$::env(DESIGN_NAME)/spare_sites.tcl
@@ -258,6 +260,9 @@ foreach site $ulf_spare_sites {
   # Place the flops first, then the gates and ties around them
   foreach inst [concat $members $ties] {
     ulf_place_near $inst $cx $cy
+    if {[string match *_scan_* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
     if {![string match *_flop_* [$inst getName]] && ![string match *_scan_* [$inst getName]]} {
       lappend held $inst
     }
