@@ -9,8 +9,8 @@ source $::env(ULF_ROOT)/flow/common/fix_spares.tcl
 
 # Fix and hold the spare flops and their scan buffers once the last repair is done. Held earlier, they stop the
 # resizer: it fails with RSZ-3006 rather than skip a net whose load pin is held (the top's repair after the tree, at a
-# scan link between two spare flops), and with RSZ-3009 on a flop's Q when the scan buffer is held. Until here the
-# flops are only fixed in place and the buffers movable, and the spare table checks that each flop kept its cell.
+# scan link between two spare flops), and with RSZ-3009 on a flop's Q when the scan buffer is held. Until here they
+# are only fixed in place, and the spare table checks that each flop kept its cell.
 if {[info exists ::env(ULF_HOLD_SPARE_FLOPS)]} {
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -11,12 +11,22 @@ proc ulf_output_net {block iterm} {
 }
 
 # Net that a flop's scan output drives: its Q, or for a spare flop the output of its scan buffer, which carries the
-# chain's link so that the resizer never sizes the flop for it (flow/common/spares.tcl)
+# chain's link so that the resizer never sizes the flop for it (flow/common/spares.tcl). The buffer's input may
+# reach the Q through buffers that the flow added.
 proc ulf_scan_output_net {block inst} {
   set q [$inst findITerm Q]
-  if {[regexp {^(ulf_spare_\d+)_flop_(\d+)$} [$inst getName]  -> group index]} {
+  if {[regexp {^(ulf_spare_\d+)_flop_(\d+)$} [$inst getName] -> group index]} {
     set buffer [$block findInst "${group}_scan_$index"]
-    if {$buffer eq "NULL" || [[$buffer findITerm A] getNet] ne [$q getNet] || [$q getNet] eq "NULL"} {
+    set net [expr {$buffer eq "NULL" ? "NULL" : [[$buffer findITerm A] getNet]}]
+    for {set step 0} {$step < 100 && $net ne "NULL" && $net ne [$q getNet]} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+        set net NULL
+      } else {
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    if {$net eq "NULL" || $net ne [$q getNet]} {
       utl::error FLW 939 "Spare flop [$inst getName] has no scan buffer on its Q."
     }
     return [ulf_output_net $block [$buffer findITerm X]]

@@ -21,11 +21,13 @@ set ulf_spare_tie_fanout 8
 
 # Each spare flop drives the chain's next link through a buffer of its own beside it, so that the resizer has no
 # reason to size the flop for a long link: the flops cannot be held until the ECO's last repair, and two of the top's
-# were upsized in release 1.7's run. The buffer is placed with its group but left movable, and it is fixed and held
-# only with the flops once the ECO's last repair is done: hold repair, given a held buffer, stops on the flop's Q
-# (RSZ-3009), and the resizer, given a fixed one, sized it over its fixed neighbours (DPL-0033). A fix that takes a
-# flop joins its Q, where the buffer stays.
+# were upsized in release 1.7's run. The buffer is fixed with its group, but held only with the flops once the ECO's
+# last repair is done, since hold repair, given a held buffer, stops on the flop's Q (RSZ-3009). The resizer may size
+# it, so no other spare stands within the width of the largest buffer to its right: sized over a fixed neighbour, it
+# stopped detailed placement (DPL-0033), and left movable, global placement pulled it away from its flop. A fix that
+# takes a flop joins its Q, where the buffer stays.
 set ulf_spare_scan_buffer sg13g2_buf_2
+set ulf_spare_scan_reserve sg13g2_buf_16
 
 source $::env(ULF_ROOT)/flow/$::env(DESIGN_NAME)/spare_sites.tcl
 
@@ -141,10 +143,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Place a cell at the free sites nearest a point, on a whole site from the row's start
-proc ulf_place_near {inst cx cy} {
+# Place a cell at the free sites nearest a point, on a whole site from the row's start, keeping the sites to its right
+# free of other spares up to a width in database units
+proc ulf_place_near {inst cx cy {reserve 0}} {
   set site_width $::ulf_site_width
-  set width [[$inst getMaster] getWidth]
+  set width [expr {max([[$inst getMaster] getWidth], $reserve)}]
   set best ""
   for {set r 0} {$r < [llength $::ulf_rows]} {incr r} {
     lassign [lindex $::ulf_rows $r] y row_start
@@ -193,6 +196,7 @@ proc ulf_new_net {block name} {
 # Build each group: its cells, then its ties beside them
 set tie_master [$db findMaster sg13g2_tielo]
 set scan_buffer_master [$db findMaster $ulf_spare_scan_buffer]
+set scan_reserve [[$db findMaster $ulf_spare_scan_reserve] getWidth]
 set total 0
 set group 0
 set held {}
@@ -259,10 +263,7 @@ foreach site $ulf_spare_sites {
 
   # Place the flops first, then the gates and ties around them
   foreach inst [concat $members $ties] {
-    ulf_place_near $inst $cx $cy
-    if {[string match *_scan_* [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    }
+    ulf_place_near $inst $cx $cy [expr {[string match *_scan_* [$inst getName]] ? $scan_reserve : 0}]
     if {![string match *_flop_* [$inst getName]] && ![string match *_scan_* [$inst getName]]} {
       lappend held $inst
     }
