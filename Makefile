@@ -56,7 +56,7 @@ inputs_cts = flow/common/post_cts.tcl flow/common/sram_pin_buffers.tcl flow/comm
   $(wildcard flow/$(1)/*_cts.tcl) flow/$(1)/config.mk:Clock\ tree
 inputs_route = flow/$(1)/config.mk:Routing flow/common/fix_spares.tcl $(wildcard flow/$(1)/partition_diodes.tcl flow/$(1)/pre_global_route.tcl)
 inputs_final = flow/$(1)/config.mk:Final
-inputs_eco = flow/common/eco_procs.tcl flow/common/eco_hold.tcl flow/common/eco_reference.tcl flow/common/eco_route.tcl \
+inputs_eco = scripts/partial_nets.py flow/common/eco_procs.tcl flow/common/eco_hold.tcl flow/common/eco_reference.tcl flow/common/eco_route.tcl \
   flow/common/fix_spares.tcl \
   flow/$(1)/eco.tcl $(wildcard flow/$(1)/eco_pins.tcl flow/$(1)/partition_pins.tcl flow/$(1)/clock_pins.tcl flow/$(1)/slew_drivers.tcl) \
   $(wildcard constraints/$(1)_*.sdc) signoff/$(1).toml flow/$(1)/config.mk:ECO
@@ -152,7 +152,9 @@ eco_run = $(call orfs,$(1),eco) FLOW_VARIANT=eco run ULF_ECO_DIR=$(call eco_dir,
 define steps_eco
 	rm -rf $(call eco_dir,$(1)) $(FLOW_WORK)/$(1)/logs/ihp-sg13g2/$(1)/eco
 	mkdir -p $(call eco_dir,$(1))
-	$(SIGNOFF) run signoff/$(1).toml --only parasitics -D variant=base -j $(THREADS_eco) --out $(FLOW_WORK)/$(1)/eco_parasitics
+	$(SIGNOFF) run signoff/$(1).toml --only parasitics -D variant=base -j $(THREADS_eco) --out $(FLOW_WORK)/$(1)/eco_parasitics \
+	  || echo "flow: $(1) routed layout not passed by parasitics, continuing only if open nets are the cause"
+	$(PYTHON) scripts/partial_nets.py $(FLOW_WORK)/$(1)/eco_parasitics/report.json > $(call eco_dir,$(1))/partial_nets.txt
 	$(call eco_run,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ULF_ODB=$(call results,$(1))/6_final.odb
 	$(call eco_hold,$(call eco_run,$(1)),$(1),shift,6_0_func,6_0_shift,6_0_eco_shift)
 	$(call eco_hold,$(call eco_run,$(1)),$(1),mbist,6_0_shift,6_0_mbist,6_0_eco_mbist)

@@ -306,3 +306,76 @@ proc ulf_eco_report {title} {
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Move the tie cell of each spare tie net that sign-off's extraction of the routed layout read as open, a few sites
+# along its row, so that the ECO routes its net again from another pin access. Release 1.7.1's first run stopped on
+# such a net, whose wires touch every pin: the extraction's wire ordering left the tie's branch unjoined, and routing
+# the net again from the same place gave the same wires. Other nets are named and left to the next extraction,
+# which stops the flow if they still read as open.
+proc ulf_move_partial_ties {file} {
+  if {![file exists $file]} {
+    utl::error FLW 974 "No list of nets read as open at $file."
+  }
+  set handle [open $file]
+  set names [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
+  close $handle
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 975 "Net $name, read as open by sign-off, is not in the database."
+    }
+    set driver [$net getFirstOutput]
+    set tie [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$tie eq "NULL" || ![regexp {^ulf_spare_\d+_tie_\d+$} [$tie getName]]} {
+      utl::warn FLW 976 "Net $name is read as open by sign-off's extraction and has no spare tie to move."
+      continue
+    }
+    set box [$tie getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    lassign [$tie getLocation] x y
+    set row_box ""
+    foreach row [$block getRows] {
+      set candidate [$row getBBox]
+      if {[$candidate yMin] == [$box yMin]} {
+        set row_box $candidate
+      }
+    }
+    set neighbours {}
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {$inst ne $tie && [$other yMax] > [$box yMin] && [$other yMin] < [$box yMax]} {
+        lappend neighbours [list [$other xMin] [$other xMax]]
+      }
+    }
+    set moved 0
+    foreach sites {2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
+      set new_x [expr {$x + $sites * $step}]
+      if {$row_box eq "" || $new_x < [$row_box xMin] || $new_x + $width > [$row_box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $neighbours {
+        if {[lindex $span 0] < $new_x + $width && [lindex $span 1] > $new_x} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set held [$tie isDoNotTouch]
+        $tie setDoNotTouch 0
+        $tie setLocation $new_x $y
+        $tie setPlacementStatus FIRM
+        $tie setDoNotTouch $held
+        puts "eco: moved [$tie getName] by $sites sites, since sign-off read its net $name as open"
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      utl::warn FLW 977 "No free place within 10 sites for [$tie getName], whose net $name reads as open."
+    }
+  }
+}
