@@ -169,6 +169,9 @@ checks-selftest:
 	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/spare_table.py --flow $(FLOW_WORK) --level ulf_group \
 	  --selftest-bad gated --out build/checks/spare_table/selftest.rst \
 	  | grep "^spare_table: ERROR ulf_group: ulf_spare_00_flop_0 is clocked through clock gate"
+	$(PYTHON) scripts/partial_nets.py tests/cases/partial_nets_open.json | grep -x "ulf_spare_09_low_0"
+	$(PYTHON) scripts/partial_nets.py tests/cases/partial_nets_other_failure.json 2>&1 \
+	  | grep "^partial_nets: FAIL parasitics item typ_1p20V_25C failed for another reason"
 	$(OPENROAD) -no_init -no_splash -threads 4 -exit -python scripts/spare_table.py --flow $(FLOW_WORK) --level ulf_group \
 	  --selftest-bad scan --out build/checks/spare_table/selftest.rst \
 	  | grep "^spare_table: ERROR ulf_group: ulf_spare_00_flop_0 has no scan buffer on its Q"
