@@ -17,7 +17,7 @@ set units [$block getDbUnitsPerMicron]
 # Repair slew, capacitance and timing with the fill taken out and the other cells held where they are
 # Release the mode ports from case analysis for the design repair, since repair passes over a constant net
 remove_fillers
-ulf_move_partial_ties $::env(ULF_ECO_DIR)/partial_nets.txt
+ulf_move_partial_ties $::env(ULF_ECO_DIR)/partial_nets.txt $state
 unset_case_analysis [get_ports {test_mode mbist_en}]
 repair_design -slew_margin 20 -cap_margin 30
 set_case_analysis 0 [get_ports {test_mode mbist_en}]

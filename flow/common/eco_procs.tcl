@@ -307,12 +307,13 @@ proc ulf_eco_report {title} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Move the tie cell of each spare tie net that sign-off's extraction of the routed layout read as open, a few sites
-# along its row, so that the ECO routes its net again from another pin access. Release 1.7.1's first run stopped on
-# such a net, whose wires touch every pin: the extraction's wire ordering left the tie's branch unjoined, and routing
-# the net again from the same place gave the same wires. Other nets are named and left to the next extraction,
-# which stops the flow if they still read as open.
-proc ulf_move_partial_ties {file} {
+# Move the tie cell of each spare tie net that sign-off's extraction of the routed layout read as open to another
+# free place nearby, so that the ECO routes its net again from another pin access. Release 1.7.1's first run stopped
+# on such a net, whose wires touch every pin: the extraction's wire ordering left the tie's branch unjoined, and
+# routing the net again from the same place gave the same wires. The tie leaves its place, which a stand-in cell
+# keeps while the legalizer, with every unchanged cell locked, finds it the nearest free sites. Other nets are named
+# and left to the next extraction, which stops the flow if they still read as open.
+proc ulf_move_partial_ties {file state} {
   if {![file exists $file]} {
     utl::error FLW 974 "No list of nets read as open at $file."
   }
@@ -320,8 +321,9 @@ proc ulf_move_partial_ties {file} {
   set names [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
   close $handle
   set block [ord::get_db_block]
-  set site [[lindex [$block getRows] 0] getSite]
-  set step [$site getWidth]
+  set step [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved {}
+  set keepers {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -333,49 +335,35 @@ proc ulf_move_partial_ties {file} {
       utl::warn FLW 976 "Net $name is read as open by sign-off's extraction and has no spare tie to move."
       continue
     }
-    set box [$tie getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
     lassign [$tie getLocation] x y
-    set row_box ""
-    foreach row [$block getRows] {
-      set candidate [$row getBBox]
-      if {[$candidate yMin] == [$box yMin]} {
-        set row_box $candidate
-      }
+    set keeper [odb::dbInst_create $block [$tie getMaster] "ulf_eco_keeper_[llength $keepers]"]
+    $keeper setOrient [$tie getOrient]
+    $keeper setLocation $x $y
+    $keeper setPlacementStatus FIRM
+    lappend keepers $keeper
+    set held [$tie isDoNotTouch]
+    $tie setDoNotTouch 0
+    $tie setPlacementStatus PLACED
+    $tie setLocation [expr {$x + 2 * $step}] $y
+    $tie setDoNotTouch $held
+    lappend moved [list $tie $x $y]
+  }
+  if {[llength $moved] == 0} {
+    return
+  }
+  ulf_legalize $state
+  foreach keeper $keepers {
+    odb::dbInst_destroy $keeper
+  }
+  foreach entry $moved {
+    lassign $entry tie x y
+    lassign [$tie getLocation] new_x new_y
+    if {$new_x == $x && $new_y == $y} {
+      utl::error FLW 977 "The legalizer put [$tie getName] back at its place."
     }
-    set neighbours {}
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {$inst ne $tie && [$other yMax] > [$box yMin] && [$other yMin] < [$box yMax]} {
-        lappend neighbours [list [$other xMin] [$other xMax]]
-      }
-    }
-    set moved 0
-    foreach sites {2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
-      set new_x [expr {$x + $sites * $step}]
-      if {$row_box eq "" || $new_x < [$row_box xMin] || $new_x + $width > [$row_box xMax]} {
-        continue
-      }
-      set free 1
-      foreach span $neighbours {
-        if {[lindex $span 0] < $new_x + $width && [lindex $span 1] > $new_x} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
-        set held [$tie isDoNotTouch]
-        $tie setDoNotTouch 0
-        $tie setLocation $new_x $y
-        $tie setPlacementStatus FIRM
-        $tie setDoNotTouch $held
-        puts "eco: moved [$tie getName] by $sites sites, since sign-off read its net $name as open"
-        set moved 1
-        break
-      }
-    }
-    if {!$moved} {
-      utl::warn FLW 977 "No free place within 10 sites for [$tie getName], whose net $name reads as open."
-    }
+    $tie setPlacementStatus FIRM
+    puts [format "eco: moved %s by (%.2f, %.2f) um, since sign-off read its net as open" [$tie getName] \
+      [expr {($new_x - $x) / double([$block getDbUnitsPerMicron])}] \
+      [expr {($new_y - $y) / double([$block getDbUnitsPerMicron])}]]
   }
 }

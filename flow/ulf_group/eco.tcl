@@ -10,7 +10,7 @@ ulf_eco_report "before the ECO"
 # Repair slew, capacitance and timing with the fill taken out and the other cells held where they are
 # Keep 20% of slew and 30% of capacitance in hand, since the nets taken up again route longer than their estimate
 remove_fillers
-ulf_move_partial_ties $::env(ULF_ECO_DIR)/partial_nets.txt
+ulf_move_partial_ties $::env(ULF_ECO_DIR)/partial_nets.txt $state
 repair_design -slew_margin 20 -cap_margin 30
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $::env(ULF_ECO_HOLD_MARGIN)
