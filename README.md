@@ -199,13 +199,18 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   `g_lane[1].u_lane.payload[16]` (+0.828 ns).
 - The top's clock tree keeps `sg13g2_buf_16`; smaller buffers were not tried there, since its clock slew was 125 of
   150 ps when that was decided (121.5 ps in release 1.7).
-- The spare flops can be marked `dont_touch` only after the ECO's last repair: held from the tree on, they stopped
-  the top's repair after the tree with RSZ-3006, since the resizer fails rather than skip a net whose load pin is
-  held. Until then they are only fixed in place, and the resizer upsized 2 of the top's 52 spare flops to
-  `sg13g2_sdfrbpq_2` on long scan links (none in the partition), so `make spare-table` fails on them. They are still
-  spare scan flops on their clock leaves and chains. A fix that keeps them at their drive would give each spare
-  flop a buffer of its own on its scan output, which the scan stitching and reordering would have to know; it was
-  not made.
+- The spare flops and their scan buffers can be marked `dont_touch` only after the ECO's last repair: held from
+  the tree on, a flop stopped the top's repair after the tree with RSZ-3006, and a held scan buffer stopped the
+  partition's hold repair with RSZ-3009, since the resizer fails rather than skip a net whose load pin or only load
+  is held. Until then they are only fixed in place. Release 1.7's resizer upsized 2 of the top's spare flops on long
+  scan links; since release 1.7.1 each spare flop drives its link through a buffer of its own beside it, which the
+  flow may size and put hold buffers in front of, with free room to its right for a larger size.
+- Sign-off's extraction, and the flow's own, read one spare tie net of release 1.7.1's routed top as partly
+  extracted, although its wires join every pin: the wire ordering left the tie's branch unjoined where it meets the
+  others, and routing the net again from the same place gave the same wires. The ECO now takes the nets that
+  sign-off's parasitics check of the routed layout names and moves the tie of each spare tie net to the nearest free
+  place, so that its net is routed again (`scripts/partial_nets.py`, `ulf_move_partial_ties`). A functional net read
+  so would not be mended: the ECO's second extraction would stop the flow on it.
 - Antenna repair sets every cell on a net that it repairs to PLACED, so the flow fixes the spare and ID cells again
   after global and detailed routing and after each ECO routing step (2 cells in release 1.7's top). A spare moved by
   the repair's legalization in between would not be noticed; the spare table checks status and cell, not place.
