@@ -236,55 +236,55 @@ the partition. Each group holds the cells below. Instances are named ``ulf_spare
      - ``sg13g2_inv_2``
      - 2
      - 46
-     - 48
+     - 52
      - Polarity, or a short repeater
    * - ``nand2``
      - ``sg13g2_nand2_1``
      - 3
      - 69
-     - 72
+     - 78
      - Any small function, an added enable term
    * - ``nor2``
      - ``sg13g2_nor2_1``
      - 3
      - 69
-     - 72
+     - 78
      - As ``nand2``, for active-low terms
    * - ``a21oi``
      - ``sg13g2_a21oi_1``
      - 2
      - 46
-     - 48
+     - 52
      - An AND-OR term added to a condition in one cell
    * - ``o21ai``
      - ``sg13g2_o21ai_1``
      - 2
      - 46
-     - 48
+     - 52
      - An OR-AND term, the dual of ``a21oi``
    * - ``xor2``
      - ``sg13g2_xor2_1``
      - 1
      - 23
-     - 24
+     - 26
      - A controlled inversion, a compare or parity bit
    * - ``mux2``
      - ``sg13g2_mux2_1``
      - 1
      - 23
-     - 24
+     - 26
      - A bypass, or a hold path that gives a spare flop an enable
    * - ``buf``
      - ``sg13g2_buf_4``
      - 1
      - 23
-     - 24
+     - 26
      - A repeater on a long ECO wire
    * - ``flop``
      - ``sg13g2_sdfrbpq_1``
      - 2
      - 46
-     - 52
+     - 56
      - A state bit or a pipeline stage
 
 The partition has 23 groups and the top 26, with four more flops on ``clk_sc`` beside the register port's
@@ -300,12 +300,13 @@ tie net and joining them, and its output, to the fix's nets; a flop's ``Q`` keep
 The grid pitch follows from the weakest spare's drive. At slow, ``sg13g2_o21ai_1`` reaches 0.8 ns of output
 transition (80% of the 1.0 ns limit) at 0.051 pF, which is 279 um of wire at the flow's estimate of 0.173 fF/um
 beyond one gate load (``scripts/spare_reach.tcl``). The partition's grid of 180 um by 280 um puts every row site
-within 224 to 238 um of a spare of each type (release 1.7, ``make spare-table``). The top's groups stand in 7 columns
-of about 430 um in the three free bands above the partitions (below, between and above the rows of interleaver
-SRAMs). Above the partitions every row site lies within 325 to 340 um of a spare of each type, the worst beside the
-SRAMs at the die's west and east edges, which is beyond the 279 um. The top's rows in the channels between the
-partitions and along the south edge hold only repeaters and lie up to 1,715 um from a spare. A wire to a spare
-further away than 279 um needs the ``buf`` of a group on the way.
+within 224 to 238 um of a spare of each type. The top's groups stand in 7 columns of about 430 um in the three free
+bands above the partitions (below, between and above the rows of interleaver SRAMs), with one group more at each
+free end of the middle band, beside SRAMs 1 and 5. Above the partitions every row site lies within 257 to 270 um of
+a spare of each type (the run of release 1.7.1, ``make spare-table``; 325 to 340 um in release 1.7, without the two
+end groups). The top's rows in the channels between the partitions and along the south edge hold only repeaters
+and lie up to 1,716 um from a spare. A wire to a spare further away than 279 um needs the ``buf`` of a group on the
+way.
 
 The low four bits of ``ULF_ID`` are the revision, 0x1 in this release. Each bit comes from an ID cell beside the
 register file, a tie-high and tie-low pair (``u_register_file.g_revision[i].u_id.u_high`` and ``u_low``) of which

@@ -9,7 +9,11 @@ partition at a fixed latency of seven cycles. The design holds 15 two-port 256x3
 <img src="runs/images/release_1_7_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
 
 **Release 1.7 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for
-the top `cesena_ulf`, and `signoff/pending` is empty.
+the top `cesena_ulf`, and `signoff/pending` is empty. **Main is not:** its flow adds a scan buffer to each spare flop
+and two spare groups at the top, and the one release run of it, release 1.7.1 at `50e518b`
+(`runs/release_1_7_1.rst`), passed sign-off in the partition but failed the top's `routing`, `drc` and `lvs` on one
+net that the ECO's routing took across the Metal4 supply pins of interleaver SRAM 3. Every figure below is release
+1.7's unless it names release 1.7.1.
 
 ## Release 1.7
 
@@ -37,6 +41,7 @@ Releases:
 
 | Release | Run at commit | Tag, on commit | Record | Sign-off |
 |---|---|---|---|---|
+| 1.7.1 | `50e518b` | none | `runs/release_1_7_1.rst` | partition PASS, top FAIL: `routing`, `drc`, `lvs` on one net over SRAM 3 after the ECO's routing; not released |
 | 1.7 | `4cd1c8e` | `v1.7`, `bde20ff` | `runs/release_1_7.rst` | both levels PASS; the spare table fails on two top spare flops that the flow upsized |
 | 1.6 | `9fb655f` | `v1.6`, `be08e53` | `runs/release_1_6.rst` | both levels PASS; a first run at `42f54e7` failed the top's transition limit at one SRAM pin |
 | 1.5 | `c38ccb0` | `v1.5`, `091ba29` | `runs/release_1_5.rst` | both levels PASS |
@@ -211,6 +216,11 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   sign-off's parasitics check of the routed layout names and moves the tie of each spare tie net to the nearest free
   place, so that its net is routed again (`scripts/partial_nets.py`, `ulf_move_partial_ties`). A functional net read
   so would not be mended: the ECO's second extraction would stop the flow on it.
+- The timing ECO's routing only warns about the router violations that it leaves, and sign-off is the check on
+  them. Release 1.7.1's top ECO left 40 after its first round and 27 after its second, those 27 all on one net,
+  `net13362`, from a long-wire buffer below interleaver SRAM 3 to SRAM pin buffers above it, which the router took
+  across the SRAM on Metal4, over its supply pins; sign-off failed `routing`, `drc` and `lvs` on it. Why the router
+  took that way in the ECO was not found. The metal-only ECO's trial on that top stopped on the same net.
 - Antenna repair sets every cell on a net that it repairs to PLACED, so the flow fixes the spare and ID cells again
   after global and detailed routing and after each ECO routing step (2 cells in release 1.7's top). A spare moved by
   the repair's legalization in between would not be noticed; the spare table checks status and cell, not place.
