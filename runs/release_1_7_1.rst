@@ -52,8 +52,12 @@ buffers ``sram_pin_buffer_449``, ``_453`` and ``_455`` and ``place11857`` above 
 
 The ECO's own routing reports had warned of it: 40 router violations left after its first round and 27 after its
 second, the 27 all on ``net13362``, 19 of them shorts to ``VDD``, 3 to ``VSS`` and 3 with SRAM 3 itself. The ECO only
-warns about violations that it leaves. Why the router took that net across the SRAM on Metal4 was not found in this
-session; release 1.7's ECO left none there.
+warns about violations that it leaves. In the routed layout before the ECO, ``net13362`` ran from ``fanout13373``
+above SRAM 3 to the SRAM pin buffers beside it and to ``u_group1``'s input ``mbist_data`` below it, with its antenna
+diode. The ECO's first round gave ``mbist_data`` a buffer of its own, ``wire13631``, at (1,333, 1,520) um below the
+SRAM, so that the net's new branch must cross the SRAM, and the router took it across on Metal4, over the SRAM's
+upright supply pins. Why it chose Metal4 there, when the flow's routing crosses SRAMs on Metal5 and above, was not
+found in this session; release 1.7's ECO left no violation there.
 
 ``signoff/pending`` is empty; the top's failure is not a tool's, so it has no ``tool:`` row.
 
