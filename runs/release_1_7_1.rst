@@ -107,8 +107,14 @@ Two builds of one commit
 ------------------------
 
 A second clean checkout of ``50e518b``, at a path 51 characters longer than the release's and with a 40 kB
-variable in its environment (41,487 bytes), ran ``make -k flow ulf_group-views`` from 23:46:26, beside the release.
-It had not finished when this record was written, so the two builds were not compared for this commit.
+variable in its environment (41,487 bytes), ran ``make -k flow ulf_group-views`` from 23:46:26 to 01:19:26, beside
+the release. ``make compare-builds`` then compared the two builds stage by stage (DEF of every stage database,
+netlists, views and GDS)::
+
+   compare_builds: PASS 72 stages equal
+
+All 38 stages of the partition and 34 of the top agree, up to the final GDS. The second build's top ECO met the
+same open tie net, moved the same tie by the same 6.24 um, and left the same 40 and 27 router violations.
 
 Figures
 -------
@@ -417,7 +423,6 @@ What failed or was left open
 - The metal-only ECO's trial on this run's top stopped on the same net, which its routing took up again (above).
 - The own checks, the flat sessions, the cell account, the generated documents, the port launch and
   ``make checks-selftest`` did not run on this build; ``make spare-table`` ran by hand and passed.
-- The second build was not compared (above).
 - ``make handoff`` ran after the failed sign-off; its result is not part of this record.
 - ``make check-view-setup-inputs`` stays a known miss, outside ``make checks`` (README, known limits); not run on
   this build.
