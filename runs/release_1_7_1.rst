@@ -288,7 +288,9 @@ Own checks
 
 None of the own checks ran in the run: ``make checks``, the generated documents, the cell account and the port
 launch follow the top's sign-off, which failed. ``make spare-table`` was run on the run's build afterwards (below).
-``make checks-selftest`` was not run on this build.
+``make checks-selftest`` ran on this build afterwards, at the run's commit, and exited 0: every own check failed on
+its bad input with its own message, the new ones too (the spare table on a spare flop taken off its scan buffer,
+and the list of open nets on a parasitics report with another failure), up to the metal-only ECO's self-test.
 
 Spare cells
 -----------
@@ -421,8 +423,8 @@ What failed or was left open
   ECO's routing left 27 violations on that net and only warned. Not done: finding why the router crossed SRAM 3 on
   Metal4 there, making the ECO fail on router violations that it leaves, and a run after a fix.
 - The metal-only ECO's trial on this run's top stopped on the same net, which its routing took up again (above).
-- The own checks, the flat sessions, the cell account, the generated documents, the port launch and
-  ``make checks-selftest`` did not run on this build; ``make spare-table`` ran by hand and passed.
+- The own checks, the flat sessions, the cell account, the generated documents and the port launch did not run on
+  this build; ``make spare-table`` and ``make checks-selftest`` ran by hand and passed.
 - ``make handoff`` ran after the failed sign-off; its result is not part of this record.
 - ``make check-view-setup-inputs`` stays a known miss, outside ``make checks`` (README, known limits); not run on
   this build.
