@@ -41,8 +41,8 @@ The sign-off lines::
    SIGNOFF PASS ulf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF FAIL cesena_ulf (not signed off): 27 passed; failed: routing, drc, lvs; not applicable: frozen, rebuilt, faults, record
 
-The top's failures, all on ``net13362``, from the long-wire buffer ``wire13631`` below SRAM 3 to the SRAM pin
-buffers ``sram_pin_buffer_449``, ``_453`` and ``_455`` and ``place11857`` above it::
+The top's failures, all on ``net13362``, from the fanout buffer ``fanout13373`` above SRAM 3 to SRAM pin buffers
+and ``place11857`` beside it and to the long-wire buffer ``wire13631`` below it::
 
    routing rules/Short/Metal4 13: VDD and net13362 at 1338.240 1677.600 um, ... and 10 more
    routing rules/Metal_Spacing/Metal4 4: VDD and net13362 at 1340.983 1667.820 um, ... and 1 more
@@ -71,11 +71,12 @@ Attempts before this run
 
 Three runs of this release from a clean checkout were stopped or failed before this one:
 
-- At ``83ab254`` (21:10), the scan buffers were movable. It was stopped at 21:17 once a run of the top's placement
-  and clock tree on a copy of release 1.7's floorplans found that global placement had pulled the scan buffer of
-  ``ulf_spare_20_flop_0`` away from its flop, so that a repair buffer stood between them and the scan reorder step
-  stopped (FLW-0939). Fixed, a buffer stopped detailed placement once the resizer had sized it over a fixed
-  neighbour (DPL-0033); held, it stopped the partition's hold repair on the flop's ``Q`` (RSZ-3009). Commit
+- At ``83ab254`` (21:10), the scan buffers were movable. It was stopped at 21:17 once a side run of the top's
+  placement and clock tree on a copy of release 1.7's floorplan found that global placement had pulled the scan
+  buffer of ``ulf_spare_20_flop_0`` away from its flop, so that a repair buffer stood between them and the scan
+  reorder step stopped (FLW-0939). In earlier side runs, a fixed buffer had stopped detailed placement once the
+  resizer had sized it over a fixed neighbour (DPL-0033), and a held one had stopped the partition's hold repair on
+  the flop's ``Q`` (RSZ-3009). Commit
   ``8797f05`` fixes each buffer beside its flop, leaves it unheld until the ECO's last repair, and keeps the width of
   an ``sg13g2_buf_16`` to its right free of other spares.
 - At ``8797f05`` (21:18), the partition passed sign-off, and the top's ECO stopped at its first step, sign-off's
@@ -90,9 +91,9 @@ Three runs of this release from a clean checkout were stopped or failed before t
   (``scripts/partial_nets.py``, which fails on any other failure) and move the tie of each spare tie net a few
   sites along its row.
 - At ``bb80f40`` (22:28), the same net came back, as the flow is repeatable, and the tie had no free site within 10
-  sites of its row (FLW-0977); the run was stopped at 23:38 in the top's ECO. Commit ``50e518b`` moves the tie two
+  sites of its row (FLW-0977); the run was stopped at about 23:40 in the top's ECO. Commit ``50e518b`` moves the tie two
   sites, keeps its old place with a stand-in cell, and lets the ECO's legalizer, with every unchanged cell locked,
-  find it the nearest free place. On a copy of that run's routed top, the tie moved 6.24 um, the net was routed
+  find it the nearest free place. On a copy of the routed top of the run at ``8797f05``, the tie moved 6.24 um, the net was routed
   again, and the flow's extraction then joined the tie to all eight inputs.
 
 In this run the top's ECO met the same net, and its log gives::
