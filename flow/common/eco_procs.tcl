@@ -327,12 +327,12 @@ proc ulf_move_partial_ties {file state} {
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      utl::error FLW 975 "Net $name, read as open by sign-off, is not in the database."
+      utl::error FLW 978 "Net $name, read as open by sign-off, is not in the database."
     }
     set driver [$net getFirstOutput]
     set tie [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
     if {$tie eq "NULL" || ![regexp {^ulf_spare_\d+_tie_\d+$} [$tie getName]]} {
-      utl::warn FLW 976 "Net $name is read as open by sign-off's extraction and has no spare tie to move."
+      utl::warn FLW 979 "Net $name is read as open by sign-off's extraction and has no spare tie to move."
       continue
     }
     lassign [$tie getLocation] x y
@@ -359,7 +359,7 @@ proc ulf_move_partial_ties {file state} {
     lassign $entry tie x y
     lassign [$tie getLocation] new_x new_y
     if {$new_x == $x && $new_y == $y} {
-      utl::error FLW 977 "The legalizer put [$tie getName] back at its place."
+      utl::error FLW 973 "The legalizer put [$tie getName] back at its place."
     }
     $tie setPlacementStatus FIRM
     puts [format "eco: moved %s by (%.2f, %.2f) um, since sign-off read its net as open" [$tie getName] \

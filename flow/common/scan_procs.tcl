@@ -27,7 +27,7 @@ proc ulf_scan_output_net {block inst} {
       }
     }
     if {$net eq "NULL" || $net ne [$q getNet]} {
-      utl::error FLW 939 "Spare flop [$inst getName] has no scan buffer on its Q."
+      utl::error FLW 943 "Spare flop [$inst getName] has no scan buffer on its Q."
     }
     return [ulf_output_net $block [$buffer findITerm X]]
   }

@@ -209,7 +209,8 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   partition's hold repair with RSZ-3009, since the resizer fails rather than skip a net whose load pin or only load
   is held. Until then they are only fixed in place. Release 1.7's resizer upsized 2 of the top's spare flops on long
   scan links; since release 1.7.1 each spare flop drives its link through a buffer of its own beside it, which the
-  flow may size and put hold buffers in front of, with free room to its right for a larger size.
+  flow may size and put hold buffers in front of, with free room to its right for a larger size. On release 1.7.1's
+  run, whose top failed sign-off, `make spare-table` passed at both levels with every spare flop at its cell.
 - Sign-off's extraction, and the flow's own, read one spare tie net of release 1.7.1's routed top as partly
   extracted, although its wires join every pin: the wire ordering left the tie's branch unjoined where it meets the
   others, and routing the net again from the same place gave the same wires. The ECO now takes the nets that
