@@ -36,8 +36,10 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan, and ro
      - Unwritten SRAM was read after reset, and a lone record could wait without limit.
      - serious
      - A row in every cycle, idle blocks until the first frame, scrambler reset, half word after a wait below
-       128 bunches.
-     - Four-state reset simulation, ``resets`` (silence then one hit, exit bound)
+       128 cycles, counted from the hit's arrival in cycles of ``clk_word`` so that bunch resets neither hold
+       nor hasten it.
+     - Four-state reset simulation, ``resets`` (silence then one hit, exit bound), ``bunch_wait`` (a lone hit
+       under bunch resets every 80 cycles, and a pair split by a bunch reset)
    * - R5
      - Test controls and the reset were registered at the partition boundary, so shifting reset the partition.
      - serious

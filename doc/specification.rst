@@ -143,7 +143,9 @@ clocked through its own clock gate, which opens only for the write into that ent
 
 The arrival bunch is the bunch number of the cycle in which the hit was on the pins. The top drives
 ``bunch_count`` with the bunch number of the current cycle, and the partition stores its registered copy
-when it writes the hit into the FIFO, one cycle after the pins.
+when it writes the hit into the FIFO, one cycle after the pins. Beside it, each entry stores the value of an
+8-bit cycle counter of the partition, which counts every cycle from the word reset and which no bunch reset
+touches.
 
 Readout arbiter
 ~~~~~~~~~~~~~~~
@@ -153,8 +155,9 @@ the pick, which pops up to two FIFO heads and records their channels and entry n
 takes the picked entries' hits and bunches; and the packer. A popped entry is not overwritten in the
 cycle after its pop, because a FIFO that was full at the start of a cycle takes no hit in that cycle.
 
-A head's age is the bunch number of the pick cycle, from the registered ``bunch_count``, less its arrival
-bunch, modulo 256, so a hit has age 1 in the first cycle in which it can be picked. A FIFO pops at most one
+A head's wait is the cycle counter of the pick cycle less the value stored with its entry, modulo 256, so a
+hit has wait 1 in the first cycle in which it can be picked, and its wait counts from its arrival in cycles
+of ``clk_word`` whatever the bunch resets. A lone head leaves once its wait reaches ``HALF_WAIT``. A FIFO pops at most one
 head a cycle, so a low-priority channel that discards picks nothing in that cycle.
 
 The derandomizer level that the arbiter compares counts a word from the cycle in which it enters the SRAM
@@ -207,13 +210,17 @@ Memory test collar
 The collar registers the controller's command beside the SRAMs and drives their BIST ports, on port A or
 port B as ``mbist_port_b`` says. Each read is compared with ``mbist_data`` replicated over the word, and any
 mismatch sets the sticky ``mbist_fail`` until ``mbist_clear``. While ``mbist_en`` is high, the functional
-enables of the SRAMs are held off, no head is picked, no word is sent and no hit is taken. The FIFOs keep
+enables of the SRAMs are held off, no head is picked, no word is sent and no hit is taken. The functional
+enables and the picks stay held for five cycles after ``mbist_en`` falls, the controller's latency from the
+pin to ``BIST_EN`` at the partition, so that a test stopped before its ``BIST_EN`` rises still finds them
+off. The FIFOs keep
 their hits, nothing is discarded or counted, and a word in the packer when ``mbist_en`` rises is dropped at
 the SRAM write. ``mbist_fail`` includes the result of a read whose command was on the partition's ports four
 cycles earlier. The datasheet
 allows no read or write in the cycle before or after a BIST enable changes. The functional enables are
 therefore released one cycle after ``BIST_EN`` falls, from the same register stage that drives it, and the
-controller leaves two quiet cycles on each side.
+controller leaves two quiet cycles on each side. The release waits for whichever comes later, this cycle or
+the end of the five cycles after ``mbist_en`` falls.
 
 Top ``cesena_ulf``
 ------------------
@@ -279,7 +286,10 @@ The controller starts on the rising edge of ``mbist_en``. It clears the collars'
 ``BIST_EN`` on all SRAMs, waits two cycles and runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down
 r1 w0, up r0) with all-zero and all-one words, on port A of all 15 SRAMs in parallel and then on port B. It
 then waits two cycles, lowers ``BIST_EN``, waits 16 cycles for the collars' last comparisons and the fail
-flags to settle, and raises ``mbist_done``. The top's seven SRAMs are compared in
+flags to settle, and raises ``mbist_done``. A low ``mbist_en`` in any state before ``mbist_done`` rises stops
+the test: the controller lowers ``BIST_EN`` after two quiet cycles, returns to idle and leaves ``mbist_done``
+low. At the edge that would raise ``mbist_done`` it also reads the pin itself, so that a stop sampled at
+that edge keeps ``mbist_done`` low. The top's seven SRAMs are compared in
 the top's own collar. A bit of the fail map is set by any mismatch of its SRAM. While ``mbist_en`` is high,
 the receive FIFOs take no word and the lanes send idle blocks. A sticky flag keeps the lanes idle after the
 test until the next word-domain reset.

@@ -153,6 +153,20 @@ def test_readout_cases():
     group = readout.groups[0]
     check(group.delivered[3] == presented[3], "lone hits leave as half words after the wait")
 
+    # Present one hit in a cycle of bunch 0, with a bunch reset every 80 cycles
+    config = ulf_readout.Config()
+    config.half_wait = 100
+    readout = ulf_readout.Readout(config)
+    picked_at = None
+    for cycle in range(400):
+        hits = [{} for _ in range(4)]
+        if cycle == 82:
+            hits[0][7] = hit_value(7, 0)
+        readout.step(hits, bunch_reset=(cycle % 80 == 0))
+        if picked_at is None and readout.groups[0].words:
+            picked_at = cycle
+    check(picked_at == 82 + 100, "a lone hit waits 100 cycles across bunch resets (picked at %s)" % picked_at)
+
 
 def test_end_to_end(rng):
     print("frames and receiver")

@@ -66,13 +66,13 @@ class Group:
                 picked = heads
             elif len(heads) == 1:
                 channel = heads[0]
-                age = (bunch - self.fifos[channel][0][1]) % 256
+                age = (cycle - self.fifos[channel][0][2]) % 256
                 if len(self.fifos[channel]) > 1 or age >= config.half_wait:
                     picked = heads
             if picked:
                 records = []
                 for channel in sorted(picked):
-                    hit, arrival = self.fifos[channel].popleft()
+                    hit, arrival, _ = self.fifos[channel].popleft()
                     records.append((channel, hit, arrival))
                 self.words.append((cycle + WORD_LATENCY, records))
                 self.level += 1
@@ -84,7 +84,7 @@ class Group:
             if full_at_start[channel]:
                 lost[channel] += 1
                 continue
-            self.fifos[channel].append((hit, bunch))
+            self.fifos[channel].append((hit, bunch, cycle))
 
         for channel in range(16):
             self.losses[channel] = min(0xFFFF, self.losses[channel] + lost[channel])

@@ -31,6 +31,7 @@ module ulf_bist_collar (
 );
 
   logic             functional_hold;
+  logic [4:0]       request_seen;
   logic             clear;
   logic [1:0]       a_pending;
   logic [1:0]       b_pending;
@@ -81,8 +82,19 @@ module ulf_bist_collar (
     end
   end
 
+  // Keep the mode pin's last five samples. A sample that starts a test raises BIST_EN here five edges later, through
+  // the controller's pin register, its clear and enter states, its command register and the partition's boundary
+  // register, so a test stopped within that time still finds the functional enables off when BIST_EN rises.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= '0;
+    end else begin
+      request_seen <= {request_seen[3:0], mbist_en};
+    end
+  end
+
   // Release the functional enables one cycle after BIST_EN falls
-  assign functional_enable = ~mbist_en & ~functional_hold;
+  assign functional_enable = ~mbist_en & ~(|request_seen) & ~functional_hold;
 
   // Follow each test read to its capture register
   always_ff @(posedge clk or negedge rst_n) begin

@@ -12,12 +12,13 @@ module ulf_channel_fifo #(
   input  logic        hit_valid,
   input  logic [23:0] hit_data,
   input  logic [7:0]  bunch,
+  input  logic [7:0]  cycle_count,
   input  logic        pop,
 
   output logic        not_empty,
   output logic        has_second,
   output logic        drop,
-  output logic [7:0]  head_arrival,
+  output logic [7:0]  head_cycle,
   output logic [23:0] popped_hit,
   output logic [7:0]  popped_arrival
 );
@@ -27,8 +28,7 @@ module ulf_channel_fifo #(
   logic [DEPTH-1:0]       write_select;
   logic [DEPTH-1:0]       popped_select;
   logic [DEPTH-1:0]       entry_clk;
-  logic [DEPTH-1:0][31:0] entry_data;
-  logic [31:0]            head_word;
+  logic [DEPTH-1:0][39:0] entry_data;
   logic [31:0]            popped_word;
   logic                   full;
   logic                   push;
@@ -44,7 +44,7 @@ module ulf_channel_fifo #(
 
   // Store each entry on its own gated clock
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic [31:0] stored;
+    logic [39:0] stored;
 
     ulf_clock_gate u_gate (
       .clk       (clk),
@@ -54,7 +54,7 @@ module ulf_channel_fifo #(
     );
 
     always_ff @(posedge entry_clk[e]) begin
-      stored <= {bunch, hit_data};
+      stored <= {cycle_count, bunch, hit_data};
     end
 
     assign entry_data[e] = stored;
@@ -88,17 +88,16 @@ module ulf_channel_fifo #(
   // Point back at the entry that the last pop left
   assign popped_select = {read_select[0], read_select[DEPTH-1:1]};
 
-  // Select the head bunch and the popped entry
+  // Select the head's arrival cycle and the popped entry
   always_comb begin
-    head_word = '0;
+    head_cycle = '0;
     popped_word = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head_word = head_word | (entry_data[e] & {32{read_select[e]}});
-      popped_word = popped_word | (entry_data[e] & {32{popped_select[e]}});
+      head_cycle = head_cycle | (entry_data[e][39:32] & {8{read_select[e]}});
+      popped_word = popped_word | (entry_data[e][31:0] & {32{popped_select[e]}});
     end
   end
 
-  assign head_arrival = head_word[31:24];
   assign popped_hit = popped_word[23:0];
   assign popped_arrival = popped_word[31:24];
 

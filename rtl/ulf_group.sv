@@ -47,6 +47,7 @@ module ulf_group #(
 
   logic              rst_n;
   logic [7:0]        bunch;
+  logic [7:0]        cycle_count;
   logic              threshold_select;
   logic [15:0]       enable;
   logic [15:0]       low_priority;
@@ -59,7 +60,7 @@ module ulf_group #(
   logic [15:0]       drop;
   logic [15:0]       discard;
   logic [15:0]       pop;
-  logic [15:0][7:0]  head_arrival;
+  logic [15:0][7:0]  head_cycle;
   logic [15:0][23:0] popped_hit;
   logic [15:0][7:0]  popped_arrival;
   logic              record_valid;
@@ -119,6 +120,15 @@ module ulf_group #(
     end
   end
 
+  // Count cycles for the heads' wait, apart from the bunch numbers that a bunch reset restarts
+  always_ff @(posedge clk_word or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 8'd1;
+    end
+  end
+
   // Ingest
   ulf_ingest #(
     .FIFO_DEPTH (FIFO_DEPTH)
@@ -131,12 +141,13 @@ module ulf_group #(
     .enable         (enable),
     .hold           (mbist_en),
     .bunch          (bunch),
+    .cycle_count    (cycle_count),
     .pop            (pop),
     .hit_valid      (hit_valid),
     .not_empty      (not_empty),
     .has_second     (has_second),
     .drop           (drop),
-    .head_arrival   (head_arrival),
+    .head_cycle     (head_cycle),
     .popped_hit     (popped_hit),
     .popped_arrival (popped_arrival)
   );
@@ -152,12 +163,12 @@ module ulf_group #(
     .thr_high       (thr_high),
     .thr_select     (threshold_select),
     .half_wait      (half_wait),
-    .bunch          (bunch),
-    .hold           (mbist_en),
+    .cycle_count    (cycle_count),
+    .hold           (~functional_enable),
     .level          (level),
     .not_empty      (not_empty),
     .has_second     (has_second),
-    .head_arrival   (head_arrival),
+    .head_cycle     (head_cycle),
     .pop            (pop),
     .discard        (discard),
     .popped_hit     (popped_hit),

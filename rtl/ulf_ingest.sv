@@ -12,13 +12,14 @@ module ulf_ingest #(
   input  logic [15:0]       enable,
   input  logic              hold,
   input  logic [7:0]        bunch,
+  input  logic [7:0]        cycle_count,
   input  logic [15:0]       pop,
 
   output logic [15:0]       hit_valid,
   output logic [15:0]       not_empty,
   output logic [15:0]       has_second,
   output logic [15:0]       drop,
-  output logic [15:0][7:0]  head_arrival,
+  output logic [15:0][7:0]  head_cycle,
   output logic [15:0][23:0] popped_hit,
   output logic [15:0][7:0]  popped_arrival
 );
@@ -63,11 +64,12 @@ module ulf_ingest #(
       .hit_valid      (hit_valid[c]),
       .hit_data       (hit_data[c]),
       .bunch          (bunch),
+      .cycle_count    (cycle_count),
       .pop            (pop[c]),
       .not_empty      (not_empty[c]),
       .has_second     (has_second[c]),
       .drop           (drop[c]),
-      .head_arrival   (head_arrival[c]),
+      .head_cycle     (head_cycle[c]),
       .popped_hit     (popped_hit[c]),
       .popped_arrival (popped_arrival[c])
     );

@@ -131,13 +131,19 @@ module ulf_mbist_controller (
           end
         end
         LEAVE: begin
+          if (!mbist_active) begin
+            aborted <= 1'b1;
+          end
           if (wait_count == 5'd3) begin
-            state <= aborted ? IDLE : SETTLE;
+            state <= (aborted || !mbist_active) ? IDLE : SETTLE;
             wait_count <= '0;
           end
         end
         SETTLE: begin
-          if (wait_count == SETTLE_CYCLES) begin
+          // Look at the pin as well, so that a stop sampled at the edge that would raise mbist_done keeps it low
+          if (!mbist_active || !mbist_en) begin
+            state <= IDLE;
+          end else if (wait_count == SETTLE_CYCLES) begin
             state <= DONE;
             mbist_done <= 1'b1;
           end

@@ -197,9 +197,31 @@ proc ulf_unrouted_nets {} {
   return $count
 }
 
+# Take Metal4 over the SRAMs out of the ECO's global routing, a little inside each macro so that its pins on the
+# edge stay reachable. The macros leave only narrow gaps on Metal4 between their own supply pins and obstructions,
+# and the few detailed routing passes of an ECO left shorts to those pins there.
+proc ulf_keep_off_sram_metal4 {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin 10.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set region [list [expr {double([$box xMin]) / $dbu + $margin}] [expr {double([$box yMin]) / $dbu + $margin}] \
+      [expr {double([$box xMax]) / $dbu - $margin}] [expr {double([$box yMax]) / $dbu - $margin}]]
+    set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
+    incr count
+  }
+  puts "eco: Metal4 taken out of global routing over $count SRAMs"
+}
+
 # Route every net on a cell changed since the state was saved, then repair antennas until none is left
 proc ulf_route_changes {state report passes antenna_rounds} {
   remove_fillers
+  ulf_keep_off_sram_metal4
   global_route -start_incremental
   set changed [ulf_changed_cells $state]
   set nets [ulf_changed_nets $state]
@@ -236,6 +258,9 @@ proc ulf_route_changes {state report passes antenna_rounds} {
   }
   lassign [ulf_violation_nets $report] count nets
   puts "eco: $count router violations left"
+  if {$count > 0} {
+    utl::error FLW 977 "The ECO's routing left $count router violations, on [llength $nets] nets."
+  }
   set unrouted [ulf_unrouted_nets]
   if {$unrouted > 0} {
     utl::error FLW 972 "$unrouted signal nets have no wires after the ECO's routing."
