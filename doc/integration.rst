@@ -118,10 +118,9 @@ release 1.2 (commit ``d516b8d``). ``clk_sc`` has a small tree of its own.
      - 0.336 ns
      - 0.223 ns
 
-Start the block with both clocks running and both resets low. Hold ``rst_word_n`` low for at least 4 cycles of
-``clk_word`` and ``rst_sc_n`` for at least 4 cycles of ``clk_sc``, and release them in either order. The word
-domain leaves reset at the second rising edge of ``clk_word`` that samples ``rst_word_n`` high, and the lanes send
-an alignment marker within 8 cycles. The interface specification gives what a reset of one domain does to a transfer in flight.
+Start the block with both clocks running and both resets low. Hold each reset low for at least its minimum length
+and release them in either order. The interface specification gives the minimum lengths, when the word domain
+leaves reset and sends its first alignment marker, and what a reset of one domain does to a transfer in flight.
 
 Drive the inputs with at least the strength of ``sg13g2_buf_4``. ``clk_sc`` is asynchronous to ``clk_word``,
 and the macro synchronizes every signal between them. Hold ``test_mode``, ``scan_en`` and ``mbist_en`` low in
@@ -208,9 +207,9 @@ resets the macro. Load patterns through ``scan_in`` and compare ``scan_out`` aft
 longest chain, which ``scripts/scan_shift`` simulates on both levels' final netlists.
 
 The memory test runs at speed on ``clk_word``. Hold the lanes idle, raise ``mbist_en`` and keep it high until
-``mbist_done`` rises, exactly 5,147 cycles after the first edge that samples ``mbist_en`` high. ``mbist_fail``
-then tells whether any SRAM failed, and the ``MBIST_STATUS`` and ``MBIST_FAIL_MAP`` registers name them. Lower
-``mbist_en`` and reset the word domain before functional use.
+``mbist_done`` rises, at the time that the interface specification gives. ``mbist_fail`` then tells whether any
+SRAM failed, and the ``MBIST_STATUS`` and ``MBIST_FAIL_MAP`` registers name them. Lower ``mbist_en`` and reset the
+word domain before functional use.
 
 Spare cells and the revision
 ----------------------------

@@ -108,7 +108,8 @@ Channel inputs
 
 Group ``g`` holds channels ``16g`` to ``16g+15``. Channel ``16g+k`` is channel ``k`` of its group, and this is
 the channel number that its records carry. Outside the memory test, a hit presented on an enabled channel
-is either sent on lane ``g`` or counted in that channel's loss counter. A hit on a disabled channel is ignored and not counted.
+is either sent on lane ``g``, counted in that channel's loss counter, or flushed when its channel is disabled.
+A hit on a disabled channel is ignored and not counted.
 
 Each channel has a FIFO of 4 hits. A hit that finds its FIFO full is dropped and counted. A FIFO that was
 full at the start of a cycle stays full for the hit of that cycle, even if its oldest hit leaves in the same
@@ -207,12 +208,16 @@ Writes to read-only registers are ignored. Every access is acknowledged.
      - Hits lost on channel ``k`` of group ``g``, saturating at ``0xFFFF``
 
 A loss counter adds 0, 1 or 2 in a cycle, because a drop at ingest and a discard can meet in one cycle.
-A read returns the count and clears it in the same cycle. A loss in that cycle counts into the cleared value,
-so no loss is missed between two reads. Disabling a channel flushes its FIFO without counting the flushed
-hits and leaves its counter as it is.
+Disabling a channel flushes its FIFO without counting the flushed hits and leaves its counter as it is.
 
-A write to ``CH_ENABLE_g`` takes effect within 4 cycles of ``clk_word`` after the word domain takes the
-request. The other configuration registers act within the same time.
+An access acts at a fixed number of rising edges of ``clk_word`` after the ``clk_sc`` edge that samples
+``reg_req`` high, and one edge later when the request synchronizer resolves late:
+
+- A write to ``CH_ENABLE_g``, ``LOW_PRIORITY_g``, ``THRESHOLD_g`` or ``HALF_WAIT`` acts on the hits sampled at
+  the fifth edge and on every later hit.
+- A write to ``TRIGGER_WINDOW`` is loaded by a ``trg_accept`` sampled at the fourth edge or later.
+- A read of ``LOSS_COUNT_g_k`` returns the losses up to the cycle that ends at the fifth edge and clears the
+  count. The losses of later cycles count into the cleared value, so no loss is missed between two reads.
 
 Register transfers
 ------------------
@@ -224,14 +229,16 @@ Transfers are four-phase handshakes in the ``clk_sc`` domain. Inputs are sampled
    ``reg_ack`` rises.
 2. ``reg_ack`` rises once the access is done. For a read, ``reg_rdata`` is valid from the same edge and
    stays unchanged while ``reg_ack`` is high. After a write, ``reg_rdata`` shows the register's value from
-   before the write.
+   before the write, except that a write to ``LOSS_COUNT_g_k`` returns 0 and leaves the count as it is.
 3. Drop ``reg_req``.
 4. ``reg_ack`` falls. A new request can be raised in the cycle after ``reg_ack`` is seen low.
 
-A transfer takes about 8 ``clk_sc`` cycles from ``reg_req`` to ``reg_ack``, and the time is not fixed.
-The address, the write data and the read data are held in registers that no reset clears. Only the
-request and acknowledge state is reset. A request taken by the slow-control side is performed once by the
-word side, at the time that it arrives there.
+``reg_ack`` rises at the fourth rising edge of ``clk_sc`` after the edge that samples ``reg_req`` high, or at
+the fifth when the acknowledge synchronizer resolves late, so a transfer takes about 5 ``clk_sc`` cycles from
+``reg_req`` to ``reg_ack``. The address, the write data and the read data are held in registers that no reset
+clears. Only the request and acknowledge state is reset. A request taken by the slow-control side is
+performed once by the word side, at the time that it arrives there, unless a word-domain reset ends while
+the slow-control side still holds the request (see Resets).
 
 Resets
 ------
@@ -255,7 +262,9 @@ Both resets are asserted asynchronously and released through a synchronizer in e
 While ``rst_word_n`` is low, hits are ignored and not counted, no register request is acknowledged, and the
 lanes show 0. The word domain of both levels leaves reset at the second rising edge of ``clk_word``
 that samples ``rst_word_n`` high. The third such edge is the first that takes hits, and the trigger field of
-the hits that it samples is the first that can be nonzero. After the release the first block is an alignment marker, and it appears within 8 cycles.
+the hits that it samples is the first that can be nonzero. After the release the first block is an
+alignment marker. It appears on the lane pins within 8 cycles of the first rising edge of ``clk_word`` that
+samples ``rst_word_n`` high, at the seventh such edge in this design, counting that edge as the first.
 While ``rst_sc_n`` is low, ``reg_ack`` is low and requests are ignored. A request that is high when
 ``rst_sc_n`` ends is taken as a new request.
 
@@ -275,9 +284,12 @@ A reset of one domain alone meets a transfer in one of these phases:
        rises after it.
      - The request is dropped. A write may or may not be performed. ``reg_ack`` stays low.
    * - Performed, acknowledge crossing
-     - The access was performed before the reset and its effect on the configuration is cleared. If the
-       acknowledge had not reached the slow-control side, the access is performed once more after the
-       reset and a read returns the value after reset.
+     - The access was performed before the reset. The slow-control side holds its request until the
+       ``clk_sc`` edge at which ``reg_ack`` rises. If the third rising edge of ``clk_word`` that samples
+       ``rst_word_n`` high comes before that edge, the access is performed once more after the reset, so a
+       write stays in force and a read of ``LOSS_COUNT_g_k`` clears the losses of the first cycles after the
+       reset. ``reg_ack`` then returns the data of either performance. If it comes later, the reset clears
+       the access's effect.
      - The acknowledge is lost. ``reg_ack`` stays low. The access took place.
    * - ``reg_ack`` high
      - ``reg_ack`` and ``reg_rdata`` stay as they are until ``reg_req`` falls.
@@ -292,10 +304,15 @@ Memory test
 Raise ``mbist_en`` to test all 15 SRAMs. The test runs March C- on port A of every SRAM and then on port B.
 ``mbist_done`` rises at the rising edge of ``clk_word`` that comes exactly 5,147 cycles after the edge that first
 samples ``mbist_en`` high. That is 5,120 March operations (10 for each of 256 addresses on each port) and 27
-cycles to start, to keep ``BIST_EN`` quiet for two cycles on each side and to let the fail flags settle. While ``mbist_en`` is high the readout is held idle. Hits are not taken, the
-lanes send idle blocks and the trigger field goes on. Words that were in flight when ``mbist_en`` rose are
-lost. The lanes still send an alignment marker once in 1,024 blocks. ``mbist_done`` rises at the end and
-``mbist_fail`` tells whether any SRAM failed. ``mbist_fail`` is the OR of the fail map, which names the SRAMs
-and is cleared when a test starts. If ``mbist_en`` falls before ``mbist_done`` rises, the test stops,
-``BIST_EN`` falls after two quiet cycles and ``mbist_done`` stays low. After the test, keep the lanes idle and reset the word domain before functional use. The lanes
-go on sending idle blocks until that reset.
+cycles to start, to keep ``BIST_EN`` quiet for two cycles on each side and to let the fail flags settle. If
+``mbist_en`` is already high when a word-domain reset ends, a test starts, timed from the third edge that
+samples ``rst_word_n`` high as if ``mbist_en`` had risen there.
+
+While ``mbist_en`` is high the readout is held idle. Hits are not taken, and the lanes send idle blocks in
+place of headers and data within 5 cycles of the first edge that samples ``mbist_en`` high. The trigger field
+goes on. Words that were in flight when ``mbist_en`` rose are lost. The lanes still send an alignment marker
+once in 1,024 blocks. ``mbist_done`` rises at the end and ``mbist_fail`` tells whether any SRAM failed.
+``mbist_fail`` is the OR of the fail map, which names the SRAMs and is cleared when a test starts. If
+``mbist_en`` falls before ``mbist_done`` rises, the test stops, ``BIST_EN`` falls after two quiet cycles and
+``mbist_done`` stays low. After the test, keep the lanes idle and reset the word domain before functional use.
+The lanes go on sending idle blocks until that reset.
