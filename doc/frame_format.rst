@@ -115,10 +115,15 @@ The header of lane ``l`` gives:
 - the frame count, 16 bits, starting at 0 after a word-domain reset;
 - the tag of the first data word or half word of partition ``l`` in the frame (in the lowest row that holds
   one) with its valid bit, both 0 when the frame holds no word of the partition;
-- the loss flags of all four partitions, each set when its partition reported a lost hit in any cycle since
-  the previous header was built, marker cycles included, so that no reported loss falls between two frames;
+- the loss flags of all four partitions;
 - the lane number;
-- the bunch number when the frame closed (the cycle in which row 0 was written).
+- the closing bunch, the bunch number of the cycle in which row 0 was written.
+
+For a header that appears on the lane pins at the end of cycle ``n``, row 0 was written in cycle ``n - 4``, or
+in cycle ``n - 5`` when the block before the header is a marker. Rows are written one in each writing cycle, so
+row ``r`` was written ``128 - r`` writing cycles before row 0. A loss sets its partition's flag in the first
+header whose row 0 is written four or more cycles after the loss, so no loss falls between two frames. A drop
+is a loss of the cycle after its hit was on the pins.
 
 The four lanes read the same frame position in every cycle. The four headers of a frame leave together and
 carry the same frame count, loss flags and closing bunch. Markers, idle blocks and data blocks also appear
@@ -192,5 +197,5 @@ holds fewer than about 120 words, so keep the high threshold at or below 112 whe
 
 The bunch counter counts every cycle, modulo 256. A ``trg_bunch_reset`` pulse presented in cycle ``n`` makes
 cycle ``n+2`` bunch 0, because the pulse is registered at the west edge before it reaches the counter. Before
-the first bunch reset after a word-domain reset the bunch numbers run from an unspecified start. The closing
-bunch of a header is the bunch number of the cycle in which the header row is written into the interleaver.
+the first bunch reset after a word-domain reset the bunch numbers run from an unspecified start. The cycle of a
+header's closing bunch is given under Frames.

@@ -156,16 +156,19 @@ takes the picked entries' hits and bunches; and the packer. A popped entry is no
 cycle after its pop, because a FIFO that was full at the start of a cycle takes no hit in that cycle.
 
 A head's wait is the cycle counter of the pick cycle less the value stored with its entry, modulo 256, so a
-hit has wait 1 in the first cycle in which it can be picked, and its wait counts from its arrival in cycles
-of ``clk_word`` whatever the bunch resets. A lone head leaves once its wait reaches ``HALF_WAIT``. A FIFO pops at most one
-head a cycle, so a low-priority channel that discards picks nothing in that cycle.
+hit has wait 1 in the first cycle in which it can be picked, and its wait counts from its arrival in cycles of
+``clk_word`` whatever the bunch resets. A lone head leaves once its wait reaches ``HALF_WAIT``. A FIFO pops at
+most one head a cycle, so a low-priority channel that discards picks nothing in that cycle.
 
-The derandomizer level that the arbiter compares counts a word from the cycle in which it enters the SRAM
-write register until its read is issued on port B. The prefetched words and the word in the output register
-are not counted. The threshold and stop comparisons use the level of the cycle before, and ``thr_select``
-and ``cfg_low_priority`` act on discards one cycle after their port registers. At most three words are in flight between the pick and the write, so stopping at 248
-keeps the 256 words from overflowing. The comparisons are registered, which adds one more cycle and one
-more word.
+A picked word enters the SRAM write register in the third cycle after its pick, and from that cycle the
+derandomizer level that the arbiter compares counts it. The level counts it through the cycle in which its
+read is issued on port B, and the word can be in the output register (``rd_data``) from the fifth cycle after
+that issue. The prefetched words and the word in the output register are not counted. The threshold and stop
+comparisons use the level of the cycle before. ``thr_select`` and ``cfg_low_priority`` act on discards one
+cycle after their port registers, while the pick order follows ``cfg_low_priority`` from its port register,
+one cycle earlier. A channel whose registered enable is low is neither picked nor discarded in that cycle.
+At most three words are in flight between the pick and the write, so stopping at 248 keeps the 256 words from
+overflowing. The comparisons are registered, which adds one more cycle and one more word.
 
 Packer
 ~~~~~~
@@ -207,20 +210,19 @@ loss of that cycle. Each cycle in which ``cnt_read`` is high is one read, so the
 Memory test collar
 ~~~~~~~~~~~~~~~~~~
 
-The collar registers the controller's command beside the SRAMs and drives their BIST ports, on port A or
-port B as ``mbist_port_b`` says. Each read is compared with ``mbist_data`` replicated over the word, and any
-mismatch sets the sticky ``mbist_fail`` until ``mbist_clear``. While ``mbist_en`` is high, the functional
-enables of the SRAMs are held off, no head is picked, no word is sent and no hit is taken. The functional
-enables and the picks stay held for five cycles after ``mbist_en`` falls, the controller's latency from the
-pin to ``BIST_EN`` at the partition, so that a test stopped before its ``BIST_EN`` rises still finds them
-off. The FIFOs keep
-their hits, nothing is discarded or counted, and a word in the packer when ``mbist_en`` rises is dropped at
-the SRAM write. ``mbist_fail`` includes the result of a read whose command was on the partition's ports four
-cycles earlier. The datasheet
-allows no read or write in the cycle before or after a BIST enable changes. The functional enables are
-therefore released one cycle after ``BIST_EN`` falls, from the same register stage that drives it, and the
-controller leaves two quiet cycles on each side. The release waits for whichever comes later, this cycle or
-the end of the five cycles after ``mbist_en`` falls.
+The collar registers the controller's command beside the SRAMs and drives their BIST ports, on port A or port B
+as ``mbist_port_b`` says. Each read is compared with ``mbist_data`` replicated over the word, and any mismatch
+sets the sticky ``mbist_fail``. ``mbist_clear``, sampled at one edge, clears ``mbist_fail`` at the next and wins
+over a mismatch at that edge. The controller clears only before a test's first read. While ``mbist_en`` is high,
+the functional enables of the SRAMs are held off, no head is picked, no word is sent and no hit is taken. The
+functional enables and the picks stay held for five cycles after ``mbist_en`` falls, the controller's latency
+from the pin to ``BIST_EN`` at the partition, so that a test stopped before its ``BIST_EN`` rises still finds
+them off. The FIFOs keep their hits, nothing is discarded or counted, and a word in the packer when ``mbist_en``
+rises is dropped at the SRAM write. ``mbist_fail`` includes the result of a read whose command was on the
+partition's ports four cycles earlier. The datasheet allows no read or write in the cycle before or after a BIST
+enable changes. The functional enables are therefore released one cycle after ``BIST_EN`` falls, from the same
+register stage that drives it, and the controller leaves two quiet cycles on each side. The release waits for
+whichever comes later, this cycle or the end of the five cycles after ``mbist_en`` falls.
 
 Top ``cesena_ulf``
 ------------------
