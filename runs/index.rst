@@ -128,6 +128,12 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
    * - :doc:`cesena_ulf_06_closure`
      - both levels
      - first release run, sign-off
+     - +0.926 (partition), +0.759 (top)
+     - 0.000
+     - +0.015 (partition), -0.041 (top, fast)
+     - 0
+     - 0 router, 0 deck
+     - 448,991 (partition), 421,697 (top)
    * - :doc:`release_1_0`
      - both levels
      - release 1.0, sign-off of both levels
@@ -273,3 +279,13 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - 0
      - 0 router, 0 deck
      - 405,058 (partition), 420,743 (top)
+   * - :doc:`release_1_7_1`
+     - both levels
+     - release 1.7.1 (commit ``50e518b``), sign-off of both levels; partition signed off, top failed ``routing``,
+       ``drc`` and ``lvs`` on one net over interleaver SRAM 3 after the ECO's routing; not released
+     - +0.438 (partition), +0.360 (top)
+     - 0.000
+     - +0.043 (partition), +0.051 (top)
+     - not recorded
+     - 0 router, 0 deck (partition); 27 router, 4 deck, 1 LVS short (top)
+     - 405,582 (partition), 420,513 (top)
