@@ -125,7 +125,8 @@ low-priority channels, from channel 0 upwards.
 - Two heads picked in one cycle form a data word. The lower channel number becomes record A, and the word's
   tag is record A's tag.
 - A head picked alone is sent as a half word only when its own FIFO holds another hit behind it, or when it
-  has waited ``HALF_WAIT`` bunches since its arrival (its age is taken modulo 256). Otherwise it stays at
+  has waited ``HALF_WAIT`` cycles of ``clk_word`` since its arrival (its wait is taken modulo 256, and a bunch
+  reset neither lengthens nor shortens it). Otherwise it stays at
   the head of its FIFO and can pair with a head that arrives later.
 - A channel's hits leave in the order of their arrival.
 - While the derandomizer holds at least the threshold in force, every low-priority channel discards its
@@ -170,7 +171,7 @@ Writes to read-only registers are ignored. Every access is acknowledged.
      - ``HALF_WAIT``
      - RW
      - ``0x0020``
-     - 6:0 bunches that a lone record waits for a partner
+     - 6:0 cycles that a lone record waits for a partner
    * - ``0x02``
      - ``TRIGGER_WINDOW``
      - RW
