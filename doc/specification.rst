@@ -143,9 +143,9 @@ clocked through its own clock gate, which opens only for the write into that ent
 
 The arrival bunch is the bunch number of the cycle in which the hit was on the pins. The top drives
 ``bunch_count`` with the bunch number of the current cycle, and the partition stores its registered copy
-when it writes the hit into the FIFO, one cycle after the pins. Beside it, each entry stores the value of an
-8-bit cycle counter of the partition, which counts every cycle from the word reset and which no bunch reset
-touches.
+when it writes the hit into the FIFO, one cycle after the pins. Each FIFO also keeps the value of an 8-bit
+cycle counter of the partition at its last write. The counter counts every cycle from the word reset, and no
+bunch reset touches it.
 
 Readout arbiter
 ~~~~~~~~~~~~~~~
@@ -155,9 +155,11 @@ the pick, which pops up to two FIFO heads and records their channels and entry n
 takes the picked entries' hits and bunches; and the packer. A popped entry is not overwritten in the
 cycle after its pop, because a FIFO that was full at the start of a cycle takes no hit in that cycle.
 
-A head's wait is the cycle counter of the pick cycle less the value stored with its entry, modulo 256, so a
-hit has wait 1 in the first cycle in which it can be picked, and its wait counts from its arrival in cycles of
-``clk_word`` whatever the bunch resets. A lone head leaves once its wait reaches ``HALF_WAIT``. A FIFO pops at
+A head's wait is the cycle counter of the pick cycle less the value kept at its FIFO's last write, modulo
+256. A head alone in its FIFO is the hit of that write, so its wait counts from its own arrival in cycles of
+``clk_word`` whatever the bunch resets, and it has wait 1 in the first cycle in which it can be picked. A head
+with another hit behind it can leave at once, so its wait is never needed. A lone head leaves once its wait
+reaches ``HALF_WAIT``. A FIFO pops at
 most one head a cycle, so a low-priority channel that discards picks nothing in that cycle.
 
 A picked word enters the SRAM write register in the third cycle after its pick, and from that cycle the

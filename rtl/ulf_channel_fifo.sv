@@ -18,7 +18,7 @@ module ulf_channel_fifo #(
   output logic        not_empty,
   output logic        has_second,
   output logic        drop,
-  output logic [7:0]  head_cycle,
+  output logic [7:0]  last_cycle,
   output logic [23:0] popped_hit,
   output logic [7:0]  popped_arrival
 );
@@ -28,10 +28,11 @@ module ulf_channel_fifo #(
   logic [DEPTH-1:0]       write_select;
   logic [DEPTH-1:0]       popped_select;
   logic [DEPTH-1:0]       entry_clk;
-  logic [DEPTH-1:0][39:0] entry_data;
+  logic [DEPTH-1:0][31:0] entry_data;
   logic [31:0]            popped_word;
   logic                   full;
   logic                   push;
+  logic                   push_clk;
 
   // Decode occupancy
   assign not_empty = occupied[0];
@@ -44,7 +45,7 @@ module ulf_channel_fifo #(
 
   // Store each entry on its own gated clock
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic [39:0] stored;
+    logic [31:0] stored;
 
     ulf_clock_gate u_gate (
       .clk       (clk),
@@ -54,7 +55,7 @@ module ulf_channel_fifo #(
     );
 
     always_ff @(posedge entry_clk[e]) begin
-      stored <= {cycle_count, bunch, hit_data};
+      stored <= {bunch, hit_data};
     end
 
     assign entry_data[e] = stored;
@@ -85,16 +86,26 @@ module ulf_channel_fifo #(
     end
   end
 
+  // Keep the cycle count of the last hit taken. A head alone in its FIFO is always that hit.
+  ulf_clock_gate u_push_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    last_cycle <= cycle_count;
+  end
+
   // Point back at the entry that the last pop left
   assign popped_select = {read_select[0], read_select[DEPTH-1:1]};
 
-  // Select the head's arrival cycle and the popped entry
+  // Select the popped entry
   always_comb begin
-    head_cycle = '0;
     popped_word = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head_cycle = head_cycle | (entry_data[e][39:32] & {8{read_select[e]}});
-      popped_word = popped_word | (entry_data[e][31:0] & {32{popped_select[e]}});
+      popped_word = popped_word | (entry_data[e] & {32{popped_select[e]}});
     end
   end
 

@@ -60,7 +60,7 @@ module ulf_group #(
   logic [15:0]       drop;
   logic [15:0]       discard;
   logic [15:0]       pop;
-  logic [15:0][7:0]  head_cycle;
+  logic [15:0][7:0]  last_cycle;
   logic [15:0][23:0] popped_hit;
   logic [15:0][7:0]  popped_arrival;
   logic              record_valid;
@@ -147,7 +147,7 @@ module ulf_group #(
     .not_empty      (not_empty),
     .has_second     (has_second),
     .drop           (drop),
-    .head_cycle     (head_cycle),
+    .last_cycle     (last_cycle),
     .popped_hit     (popped_hit),
     .popped_arrival (popped_arrival)
   );
@@ -168,7 +168,7 @@ module ulf_group #(
     .level          (level),
     .not_empty      (not_empty),
     .has_second     (has_second),
-    .head_cycle     (head_cycle),
+    .last_cycle     (last_cycle),
     .pop            (pop),
     .discard        (discard),
     .popped_hit     (popped_hit),

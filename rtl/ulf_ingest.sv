@@ -19,7 +19,7 @@ module ulf_ingest #(
   output logic [15:0]       not_empty,
   output logic [15:0]       has_second,
   output logic [15:0]       drop,
-  output logic [15:0][7:0]  head_cycle,
+  output logic [15:0][7:0]  last_cycle,
   output logic [15:0][23:0] popped_hit,
   output logic [15:0][7:0]  popped_arrival
 );
@@ -69,7 +69,7 @@ module ulf_ingest #(
       .not_empty      (not_empty[c]),
       .has_second     (has_second[c]),
       .drop           (drop[c]),
-      .head_cycle     (head_cycle[c]),
+      .last_cycle     (last_cycle[c]),
       .popped_hit     (popped_hit[c]),
       .popped_arrival (popped_arrival[c])
     );

@@ -17,7 +17,7 @@ module ulf_readout_arbiter (
 
   input  logic [15:0]       not_empty,
   input  logic [15:0]       has_second,
-  input  logic [15:0][7:0]  head_cycle,
+  input  logic [15:0][7:0]  last_cycle,
   output logic [15:0]       pop,
   output logic [15:0]       discard,
 
@@ -117,11 +117,11 @@ module ulf_readout_arbiter (
                    | (low & ~low_ahead_two & ~{16{high_total_two}} & ~({16{high_total_one}} & low_ahead_one));
   assign two_found = high_total_two | low_total_two | (high_total_one & low_total_one);
 
-  // Age each head in cycles since its hit arrived, modulo 256
+  // Age each head in cycles since its FIFO's last push, modulo 256, which is the head's own arrival when it is alone
   for (genvar c = 0; c < 16; c++) begin : g_age
     logic [7:0] age;
 
-    assign age = cycle_count - head_cycle[c];
+    assign age = cycle_count - last_cycle[c];
     assign aged[c] = age >= {1'b0, half_wait};
   end
 
