@@ -75,7 +75,10 @@
       "+test=ordering",
       "+test=lock",
       "+test=priority",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_stop",
+      "+test=mbist_pulse",
+      "+test=bunch_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,7 @@ tested where it stands, as ``dut.u_group0`` to ``dut.u_group3``.
 Runs
 ----
 
-``make bench`` builds the bench in Verilator and runs it eight times. All eight runs together take about 11 s.
+``make bench`` builds the bench in Verilator and runs it eleven times. All eleven runs together take about 30 s.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +43,18 @@ Runs
      - The memory test entered in mid-traffic, stuck bits of both values and read faults of one port injected
        in every SRAM, the fail map, the exact test length, a stopped test, a full FIFO hit through the test
        without counting, and traffic again after a word reset.
+   * - ``mbist_stop``
+     - Memory tests stopped at offsets 5,099 to 5,146 cycles after the first edge that samples ``mbist_en``
+       high, up to the edge at which ``mbist_done`` would rise (5,147). ``mbist_done`` must stay low and
+       ``MBIST_STATUS`` bit 0 must read 0. A full test must still raise ``mbist_done`` at 5,147.
+   * - ``mbist_pulse``
+     - Pulses of ``mbist_en`` of 1 to 8 cycles, pairs whose second pulse comes while the stopped test is
+       leaving, and random pairs, in traffic of about 0.3 hits a channel a cycle, so that the SRAM model's
+       check of accesses next to a change of ``BIST_EN`` meets the derandomizers' reads and writes.
+   * - ``bunch_wait``
+     - Lone hits at bunch 0 under bunch resets every 80 cycles, which must leave after ``HALF_WAIT`` cycles.
+       Pairs split by a bunch reset, which must form data words. Sparse random hits under bunch resets, where
+       every half word must leave between ``HALF_WAIT`` and ``HALF_WAIT`` + 24 cycles after its arrival.
 
 The SRAM model in ``tb/models`` asserts in every run that ports A and B never address one row of a partition
 SRAM, or one block of an interleaver SRAM, in a cycle, and that no access comes next to a change of

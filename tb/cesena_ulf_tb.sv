@@ -72,6 +72,7 @@ module cesena_ulf_tb;
   localparam int RELEASE_UNCERTAIN = 4;
   localparam int FIFO_DEPTH = 4;
   localparam int MBIST_DONE_CYCLES = 5147;
+  localparam int STOP_WATCH_CYCLES = 40;
 
   // Run settings
   string  test_name;
@@ -129,6 +130,10 @@ module cesena_ulf_tb;
 
   // Bunch numbers
   longint bunch_reset_edges [$];
+  bit     bunch_driver_on;
+  int     bunch_period_shortest;
+  int     bunch_period_longest;
+  bit     check_half_wait;
 
   // Trigger field history by capture edge
   logic [7:0] field_expected [HISTORY][4];
@@ -370,6 +375,37 @@ module cesena_ulf_tb;
     epoch++;
   endfunction
 
+  // A half word leaves once its head has waited HALF_WAIT cycles, or earlier with a hit behind it in its FIFO
+  function automatic void check_half_word(int lane, int channel_in_group, logic [23:0] hit, longint write_cycle,
+                                          bit write_known);
+    int channel;
+    int unsigned hit_number;
+    longint pin;
+    bit behind;
+    channel = 16 * lane + channel_in_group;
+    hit_number = hit_sequence(channel, hit);
+    pin = -1;
+    behind = 1'b0;
+    foreach (pending[channel][i]) begin
+      if (pending[channel][i].seq == hit_number) begin
+        pin = pending[channel][i].pin;
+      end else if (pending[channel][i].seq > hit_number && pending[channel][i].pin < write_cycle) begin
+        behind = 1'b1;
+      end
+    end
+    if (!write_known || pin < 0) begin
+      return;
+    end
+    if (write_cycle - pin < longint'(half_wait_now) && !behind) begin
+      fail($sformatf("lane %0d channel %0d: hit %0d from cycle %0d (bunch %0d) was written as a half word after %0d cycles, before HALF_WAIT %0d",
+                     lane, channel_in_group, hit_number, pin, bunch_of(pin), write_cycle - pin, half_wait_now));
+    end
+    if (write_cycle - pin > longint'(half_wait_now) + 24) begin
+      fail($sformatf("lane %0d channel %0d: hit %0d from cycle %0d (bunch %0d) was written as a half word after %0d cycles, over 24 past HALF_WAIT %0d",
+                     lane, channel_in_group, hit_number, pin, bunch_of(pin), write_cycle - pin, half_wait_now));
+    end
+  endfunction
+
   // Frame check of one lane
   function automatic void check_frame(int lane);
     lane_receiver rx;
@@ -469,6 +505,9 @@ module cesena_ulf_tb;
       end else if (slot_kind(slot) == SLOT_KIND_HALF) begin
         if (slot_hit_b(slot) != '0) begin
           fail($sformatf("lane %0d row %0d half word with record B hit bits %06h", lane, row, slot_hit_b(slot)));
+        end
+        if (check_half_wait) begin
+          check_half_word(lane, channel_a, slot_hit_a(slot), write_cycle[row], write_known);
         end
         deliver(lane, channel_a, slot_hit_a(slot), write_cycle[row], write_known, rx.period_cycle[position]);
         if (count_throughput) begin
@@ -2099,6 +2138,140 @@ module cesena_ulf_tb;
     end
   endtask
 
+  // Bunch resets at periods drawn from the range in force
+  task automatic bunch_reset_driver();
+    while (bunch_driver_on) begin
+      @(negedge clk_word);
+      bunch_reset_pulse = 1'b1;
+      tick(bunch_period_shortest - 1 + $urandom % (bunch_period_longest - bunch_period_shortest + 1));
+    end
+  endtask
+
+  // Stop at the falling edge before the capture edge of the given bunch
+  task automatic wait_for_bunch(int bunch);
+    @(negedge clk_word);
+    while (bunch_of(cycle + 1) != bunch) begin
+      @(negedge clk_word);
+    end
+  endtask
+
+  // A lone hit on channel k of every group at bunch 0, with bunch resets closer together than HALF_WAIT
+  task automatic lone_hit_past_bunch_resets(int half_wait, int k);
+    longint pin;
+    longint bound;
+    $display("bench: lone hits at bunch 0, HALF_WAIT %0d, bunch resets %0d cycles apart, from cycle %0d",
+             half_wait, bunch_period_shortest, cycle);
+    reg_write(ADDR_HALF_WAIT, 16'(half_wait));
+    half_wait_now = 7'(half_wait);
+    tick(8);
+    wait_for_bunch(0);
+    for (int g = 0; g < 4; g++) begin
+      inject[16 * g + k] = 1'b1;
+      last_read[16 * g + k] = -1;
+    end
+    pin = cycle + 1;
+    bound = half_wait + 2 * FRAME_ROWS + 2 + 32;
+    tick(int'(bound) + 40);
+    for (int g = 0; g < 4; g++) begin
+      int c;
+      c = 16 * g + k;
+      if (last_read[c] < 0 || last_pin[c] != pin || last_read[c] - pin > bound) begin
+        fail($sformatf("lone hit on channel %0d from cycle %0d (bunch %0d) was not on the lane within %0d cycles",
+                       c, pin, bunch_of(pin), bound));
+      end
+    end
+    $display("bench: %0d of 4 lone hits written in time", lone_hit_written(k, pin, half_wait));
+  endtask
+
+  // In each group a lone head, then a partner on another channel after a bunch reset, which must form one data word
+  task automatic pair_across_bunch_reset(int half_wait, int arrival_bunch, int lone [4], int partner [4],
+                                         int delay [4]);
+    longint pin;
+    int longest;
+    $display("bench: lone heads at bunch %0d and partners after a bunch reset, HALF_WAIT %0d, from cycle %0d",
+             arrival_bunch, half_wait, cycle);
+    reg_write(ADDR_HALF_WAIT, 16'(half_wait));
+    half_wait_now = 7'(half_wait);
+    tick(8);
+    data_slots = 0;
+    full_slots = 0;
+    half_slots = 0;
+    empty_slots = 0;
+    count_throughput = 1'b1;
+    wait_for_bunch(arrival_bunch);
+    longest = 0;
+    for (int g = 0; g < 4; g++) begin
+      inject[16 * g + lone[g]] = 1'b1;
+      longest = delay[g] > longest ? delay[g] : longest;
+    end
+    pin = cycle + 1;
+    for (int t = 1; t <= longest; t++) begin
+      tick(1);
+      for (int g = 0; g < 4; g++) begin
+        if (delay[g] == t) begin
+          inject[16 * g + partner[g]] = 1'b1;
+        end
+      end
+    end
+    tick(half_wait + 2 * FRAME_ROWS + 60);
+    count_throughput = 1'b0;
+    if (full_slots != 4 || half_slots != 0) begin
+      fail($sformatf("four pairs from cycle %0d (bunch %0d) across a bunch reset gave %0d data words and %0d half words",
+                     pin, bunch_of(pin), full_slots, half_slots));
+    end
+  endtask
+
+  task automatic test_bunch_wait();
+    int channels [$];
+    int half_wait;
+    for (int c = 0; c < 64; c++) begin
+      no_loss[c] = 1'b1;
+    end
+    traffic_on = 1'b1;
+    check_half_wait = 1'b1;
+    tick(600);
+
+    // Bunch resets 80 cycles apart, so that the bunch numbers never reach the wait
+    bunch_period_shortest = 80;
+    bunch_period_longest = 80;
+    bunch_driver_on = 1'b1;
+    fork
+      bunch_reset_driver();
+    join_none
+    lone_hit_past_bunch_resets(100, 7);
+    lone_hit_past_bunch_resets(80, 10);
+
+    // Bunch resets 100 cycles apart between a lone head and its partner
+    bunch_period_shortest = 100;
+    bunch_period_longest = 100;
+    tick(200);
+    pair_across_bunch_reset(40, 93, '{12, 3, 15, 6}, '{1, 9, 0, 7}, '{14, 20, 27, 33});
+    pair_across_bunch_reset(90, 60, '{2, 14, 8, 0}, '{11, 4, 10, 5}, '{45, 55, 65, 75});
+
+    // Sparse hits on four channels a group, bunch resets 90 to 110 cycles apart
+    half_wait = 20 + $urandom % 108;
+    $display("bench: sparse hits, HALF_WAIT %0d, bunch resets 90 to 110 cycles apart, from cycle %0d", half_wait,
+             cycle);
+    reg_write(ADDR_HALF_WAIT, 16'(half_wait));
+    half_wait_now = 7'(half_wait);
+    bunch_period_shortest = 90;
+    bunch_period_longest = 110;
+    tick(8);
+    @(negedge clk_word);
+    for (int g = 0; g < 4; g++) begin
+      for (int n = 0; n < 4; n++) begin
+        rate[16 * g + (4 * n + g + $urandom % 4) % 16] = 2;
+      end
+    end
+    tick(3000);
+    traffic_off();
+    tick(half_wait + 2 * FRAME_ROWS + 60);
+    bunch_driver_on = 1'b0;
+    drain();
+    all_channels(channels);
+    final_counts(channels);
+  endtask
+
   // Receiver locked on a later marker
   task automatic test_lock();
     int channels [$];
@@ -2308,17 +2481,10 @@ module cesena_ulf_tb;
     end
   endtask
 
-  // Memory test entered in mid-traffic, with the faults set up beforehand
-  task automatic memory_test(logic [15:0] expected_map, bit abort);
-    logic [15:0] value;
-    longint start;
-    longint sample_edge;
-    bit with_fault;
-    with_fault = expected_map != 16'h0000;
-    $display("bench: memory test with %0d injected faults at cycle %0d", sram_fault_count, cycle);
+  // Raise mbist_en at a falling edge, so that the next rising edge is the first to sample it high
+  task automatic mbist_raise();
     @(negedge clk_word);
     mbist_en = 1'b1;
-    sample_edge = cycle + 1;
     if (!mbist_active) begin
       mbist_rise_cycle = cycle;
     end
@@ -2329,6 +2495,18 @@ module cesena_ulf_tb;
         pending[c][i].uncertain = 1'b1;
       end
     end
+  endtask
+
+  // Memory test entered in mid-traffic, with the faults set up beforehand
+  task automatic memory_test(logic [15:0] expected_map, bit abort);
+    logic [15:0] value;
+    longint start;
+    longint sample_edge;
+    bit with_fault;
+    with_fault = expected_map != 16'h0000;
+    $display("bench: memory test with %0d injected faults at cycle %0d", sram_fault_count, cycle);
+    mbist_raise();
+    sample_edge = cycle + 1;
     start = cycle;
     if (abort) begin
       tick(1000 + $urandom % 1000);
@@ -2486,6 +2664,130 @@ module cesena_ulf_tb;
 
     // A full FIFO whose channel hits in every cycle of the test
     memory_test_full_fifo();
+    restore_after_memory_test();
+    drain();
+    all_channels(channels);
+    final_counts(channels);
+  endtask
+
+  // Memory test stopped after its last high sample, the given number of cycles after the first
+  task automatic memory_test_stop(int last_high);
+    int rise;
+    int fall;
+    logic [15:0] status;
+    rise = -1;
+    fall = -1;
+    $display("bench: memory test stopped %0d cycles after the edge that took mbist_en, from cycle %0d", last_high,
+             cycle);
+    mbist_raise();
+
+    // Watch mbist_done at every edge until well past the edge at which a full test raises it
+    for (int offset = 0; offset <= MBIST_DONE_CYCLES + STOP_WATCH_CYCLES; offset++) begin
+      tick(1);
+      if (offset == last_high) begin
+        mbist_en = 1'b0;
+      end
+      if (mbist_done && rise < 0) begin
+        rise = offset;
+      end
+      if (!mbist_done && rise >= 0 && fall < 0) begin
+        fall = offset;
+      end
+    end
+    if (rise >= 0) begin
+      fail($sformatf("mbist_done rose %0d cycles and fell %0d cycles after the edge that took mbist_en, though mbist_en was last seen high %0d cycles after it",
+                     rise, fall, last_high));
+    end
+    reg_read(ADDR_MBIST_STATUS, status);
+    if (status[0]) begin
+      fail($sformatf("MBIST_STATUS reads %04h after a stopped memory test", status));
+    end
+
+    // Functional use again after a word reset
+    word_reset_pulse();
+    after_word_reset();
+    tick(600);
+  endtask
+
+  task automatic test_mbist_stop();
+    int channels [$];
+    int stops [$];
+    traffic_on = 1'b1;
+    random_traffic(2, 12);
+    tick(600);
+
+    // Stops around the end of the March, in the quiet cycles and through the wait for the fail flags
+    stops = '{MBIST_DONE_CYCLES - 48, MBIST_DONE_CYCLES - 23, MBIST_DONE_CYCLES - 22, MBIST_DONE_CYCLES - 8,
+              MBIST_DONE_CYCLES - 2, MBIST_DONE_CYCLES - 1};
+    foreach (stops[i]) begin
+      memory_test_stop(stops[i]);
+    end
+
+    // A full test still ends at its own edge
+    memory_test(16'h0000, 1'b0);
+    restore_after_memory_test();
+    drain();
+    all_channels(channels);
+    final_counts(channels);
+  endtask
+
+  // mbist_en high for a number of edges, then low
+  task automatic mbist_pulse(int length);
+    mbist_raise();
+    tick(length);
+    mbist_en = 1'b0;
+  endtask
+
+  // One pulse, or two with the given number of low edges between them, then a word reset and traffic
+  task automatic mbist_pulse_round(int length, int low, int second_length);
+    if (second_length > 0) begin
+      $display("bench: mbist_en high for %0d edges, low for %0d and high for %0d at cycle %0d", length, low,
+               second_length, cycle);
+    end else begin
+      $display("bench: mbist_en high for %0d edges at cycle %0d", length, cycle);
+    end
+    mbist_pulse(length);
+    if (second_length > 0) begin
+      tick(low - 1);
+      mbist_pulse(second_length);
+    end
+    tick(40);
+    word_reset_pulse();
+    after_word_reset();
+    tick(300);
+  endtask
+
+  task automatic test_mbist_pulse();
+    int channels [$];
+    int lengths [$];
+
+    // About 0.3 hits a channel a cycle, so that every derandomizer is written and read in every cycle
+    traffic_on = 1'b1;
+    @(negedge clk_word);
+    for (int c = 0; c < 64; c++) begin
+      every[c] = 0;
+      rate[c] = 77;
+    end
+    tick(600);
+
+    // Single pulses
+    lengths = '{1, 2, 3, 4, 5, 6, 8};
+    foreach (lengths[i]) begin
+      mbist_pulse_round(lengths[i], 0, 0);
+    end
+
+    // A short pulse while the stopped test before it is still leaving
+    for (int low = 1; low <= 6; low++) begin
+      mbist_pulse_round(1 + $urandom % 8, low, 1 + $urandom % 4);
+    end
+
+    // Random lengths and gaps
+    for (int n = 0; n < 4; n++) begin
+      mbist_pulse_round(1 + $urandom % 12, 1 + $urandom % 24, 1 + $urandom % 12);
+    end
+
+    // A full test and traffic afterwards
+    memory_test(16'h0000, 1'b0);
     restore_after_memory_test();
     drain();
     all_channels(channels);
@@ -2714,6 +3016,10 @@ module cesena_ulf_tb;
       end
     end
     half_wait_now = 7'h20;
+    bunch_driver_on = 1'b0;
+    bunch_period_shortest = 1;
+    bunch_period_longest = 1;
+    check_half_wait = 1'b0;
     traffic_on = 1'b0;
     measure_stay = 1'b0;
     accept_rate = 0;
@@ -2746,8 +3052,9 @@ module cesena_ulf_tb;
     end
     receiver_skip_markers = test_name == "lock" ? 2 : 0;
 
-    // Only the ordering run holds the tags to their absolute bunch numbers, the others to one constant offset
-    tags_absolute = test_name == "ordering";
+    // Only the ordering and bunch_wait runs hold the tags to their absolute bunch numbers, the others to one
+    // constant offset
+    tags_absolute = test_name == "ordering" || test_name == "bunch_wait";
     tag_offset_known = 1'b0;
     first_tag_offset = 0;
     for (int l = 0; l < 4; l++) begin
@@ -2764,6 +3071,9 @@ module cesena_ulf_tb;
       "workload": budget = 150 * MARKER_PERIOD;
       "priority": budget = 60000;
       "mbist": budget = 70000;
+      "mbist_stop": budget = 70000;
+      "mbist_pulse": budget = 40000;
+      "bunch_wait": budget = 30000;
       "resets": budget = 60000;
       default: budget = 40000;
     endcase
@@ -2793,6 +3103,9 @@ module cesena_ulf_tb;
       "lock": test_lock();
       "priority": test_priority();
       "mbist": test_mbist();
+      "mbist_stop": test_mbist_stop();
+      "mbist_pulse": test_mbist_pulse();
+      "bunch_wait": test_bunch_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

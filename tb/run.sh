@@ -15,6 +15,9 @@ runs=(
   "+test=lock"
   "+test=priority"
   "+test=mbist"
+  "+test=mbist_stop"
+  "+test=mbist_pulse"
+  "+test=bunch_wait"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
