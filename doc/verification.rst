@@ -63,7 +63,7 @@ SRAM, or one block of an interleaver SRAM, in a cycle, and that no access comes 
 A second receiver, ``model/frame_receiver.py``, is written from the frame-format and interface specifications
 alone, so that it also checks that those documents suffice. ``make receiver`` runs every bench run with
 ``+lane_dump``, which writes each lane's block of every cycle, decodes the dumps and compares the records a channel
-and the slot counts with those that the bench prints. All eight runs decode without error, with the same counts as
+and the slot counts with those that the bench prints. All eleven runs decode without error, with the same counts as
 the bench (1,074,484 records and 528,320 data slots in ``workload``). The comparison covers counts only, not hit
 values, tags or trigger fields, and the format carries no check sequence, so a flipped hit bit in a full data slot
 goes unseen by either receiver.

@@ -21,7 +21,7 @@ model-selftest:
 	$(PYTHON) model/selftest.py
 
 # Receiver written from the frame-format specification, on the lane output of every bench run
-RECEIVER_RUNS := workload lock resets credits registers ordering priority mbist
+RECEIVER_RUNS := workload lock resets credits registers ordering priority mbist mbist_stop mbist_pulse bunch_wait
 receiver:
 	TB_BUILD=build/receiver/tb bash tb/run.sh +test=lock
 	for test in $(RECEIVER_RUNS); do \

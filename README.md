@@ -231,8 +231,12 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 - Sign-off, the flow, the views and the flat sessions read the platform's standard cells (Liberty 0.1.3). The
   kit's own copy (0.1.4) reads hold about 0.035 ns worse at fast on the paths into the partitions.
 
-The RTL changed after the first freeze (commit `2f7e576`) once, in commit `1b33108`: the register file's read path
-(review row C1). The outlines stayed as frozen.
+The RTL changed after the first freeze (commit `2f7e576`) in four commits. `1b33108` gave the register file a
+two-stage read path (review row C1). `295a743` changed the register file to take the revision of `ULF_ID` from
+four ID cells, which it added. `07a4477` and `696eb16` mended three defects: a memory test stopped after its last
+March operation still raised `mbist_done`, a test stopped within its first four cycles let the partitions' SRAMs
+work next to the rise of `BIST_EN`, and a bunch reset held or hastened a lone head's wait, which now counts cycles
+from the hit's arrival (review row R4). The outlines stayed as frozen.
 
 ## Using the repository
 
@@ -247,7 +251,7 @@ since the top's clock tree step otherwise changes with the environment's size an
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants through `signoff`, the SPEF merge on its small case, the partition's flow through placement with its checks, and `signoff --early` on both levels |
-| `make bench` | The testbench's eight runs in Verilator |
+| `make bench` | The testbench's eleven runs in Verilator |
 | `make receiver` | Every bench run's lane output decoded by a receiver written from the frame-format specification |
 | `make model` | The Murphi models (not in CI) |
 | `make LEVEL-STAGE` | One flow stage of `ulf_group` or `cesena_ulf` (synth, floorplan, gp, place, cts, route, final, eco, views) |
