@@ -101,10 +101,6 @@ endif
 # ECO
 # Leave 0.05 ns of hold
 export ULF_ECO_HOLD_MARGIN = 0.05
-# Give the detailed router as many passes as the flow's own routing, since 12 passes left 63 to 77 violations on
-# the nets that cross the interleaver SRAMs, still falling
+# Give the detailed router as many passes as the flow's own routing, since 12 passes left 77 violations on the
+# nets that the ECO splits or rebuilds across the interleaver SRAMs, still falling
 export ULF_ECO_ROUTE_PASSES = 64
-# Keep the ECO's detailed routing off Metal4 inside the interleaver SRAMs, which stand upright between the
-# partitions and the receive FIFOs, so that a net that the ECO splits below them crosses in a channel or on
-# TopMetal1. The partition's SRAMs lie on their side, with their Metal4 supply pins across the vertical tracks.
-export ULF_ECO_SRAM_OBSTRUCTIONS = 1

@@ -200,17 +200,10 @@ proc ulf_unrouted_nets {} {
 # Take Metal4 over the SRAMs out of the ECO's global routing, a little inside each macro so that its pins on the
 # edge stay reachable. The macros leave only narrow gaps on Metal4 between their own supply pins and obstructions,
 # and the few detailed routing passes of an ECO left shorts to those pins there.
-# Where the level sets ULF_ECO_SRAM_OBSTRUCTIONS, also put an obstruction there for the detailed router, which took
-# such gaps against the global route's guides at the top (release 1.8's first ECO). The top's routing never uses
-# Metal4 inside its SRAMs, so no wire lies under the obstruction. Return the obstructions, to be removed after the
-# routing.
 proc ulf_keep_off_sram_metal4 {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set margin 10.0
-  set metal4 [[ord::get_db_tech] findLayer Metal4]
-  set obstruct [expr {[info exists ::env(ULF_ECO_SRAM_OBSTRUCTIONS)] && $::env(ULF_ECO_SRAM_OBSTRUCTIONS)}]
-  set obstructions {}
   set count 0
   foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -220,28 +213,15 @@ proc ulf_keep_off_sram_metal4 {} {
     set region [list [expr {double([$box xMin]) / $dbu + $margin}] [expr {double([$box yMin]) / $dbu + $margin}] \
       [expr {double([$box xMax]) / $dbu - $margin}] [expr {double([$box yMax]) / $dbu - $margin}]]
     set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
-    if {$obstruct} {
-      set inset [expr {round($margin * $dbu)}]
-      lappend obstructions [odb::dbObstruction_create $block $metal4 [expr {[$box xMin] + $inset}] \
-        [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
-    }
     incr count
   }
-  puts "eco: Metal4 taken out of global routing over $count SRAMs, with [llength $obstructions] obstructions"
-  return $obstructions
-}
-
-# Remove the routing obstructions over the SRAMs
-proc ulf_free_sram_metal4 {obstructions} {
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
+  puts "eco: Metal4 taken out of global routing over $count SRAMs"
 }
 
 # Route every net on a cell changed since the state was saved, then repair antennas until none is left
 proc ulf_route_changes {state report passes antenna_rounds} {
   remove_fillers
-  set obstructions [ulf_keep_off_sram_metal4]
+  ulf_keep_off_sram_metal4
   global_route -start_incremental
   set changed [ulf_changed_cells $state]
   set nets [ulf_changed_nets $state]
@@ -276,7 +256,6 @@ proc ulf_route_changes {state report passes antenna_rounds} {
   if {[check_antennas] != 0} {
     utl::warn FLW 971 "Antenna violations are left after $antenna_rounds rounds."
   }
-  ulf_free_sram_metal4 $obstructions
   lassign [ulf_violation_nets $report] count nets
   puts "eco: $count router violations left"
   if {$count > 0} {

@@ -240,7 +240,7 @@ foreach inst [$block getInsts] {
 
 # Route the changed nets, with their old wires taken off, and once more the nets at any violation left
 set report $output/metal_eco_drc.rpt
-set obstructions [ulf_keep_off_sram_metal4]
+ulf_keep_off_sram_metal4
 global_route -start_incremental
 ulf_unroute $touched_nets
 global_route -end_incremental
@@ -255,7 +255,6 @@ if {$violations > 0} {
   detailed_route {*}$route_args
   lassign [ulf_violation_nets $report] violations nets
 }
-ulf_free_sram_metal4 $obstructions
 
 # Count antennas, which a metal-only change cannot mend with diodes
 set antennas [check_antennas -report_file $output/metal_eco_antennas.rpt]
