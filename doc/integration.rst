@@ -299,10 +299,10 @@ tie net and joining them, and its output, to the fix's nets; a flop's ``Q`` keep
 The grid pitch follows from the weakest spare's drive. At slow, ``sg13g2_o21ai_1`` reaches 0.8 ns of output
 transition (80% of the 1.0 ns limit) at 0.051 pF, which is 279 um of wire at the flow's estimate of 0.173 fF/um
 beyond one gate load (``scripts/spare_reach.tcl``). The partition's grid of 180 um by 280 um puts every row site
-within 224 to 238 um of a spare of each type. The top's groups stand in 7 columns of about 430 um in the three free
+within 228 to 238 um of a spare of each type. The top's groups stand in 7 columns of about 430 um in the three free
 bands above the partitions (below, between and above the rows of interleaver SRAMs), with one group more at each
 free end of the middle band, beside SRAMs 1 and 5. Above the partitions every row site lies within 257 to 270 um of
-a spare of each type (the run of release 1.7.1, ``make spare-table``; 325 to 340 um in release 1.7, without the two
+a spare of each type (the run of release 1.8, ``make spare-table``; 325 to 340 um in release 1.7, without the two
 end groups). The top's rows in the channels between the partitions and along the south edge hold only repeaters
 and lie up to 1,716 um from a spare. A wire to a spare further away than 279 um needs the ``buf`` of a group on the
 way.

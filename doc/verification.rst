@@ -71,8 +71,9 @@ goes unseen by either receiver.
 Results
 -------
 
-These figures come from ``signoff run signoff/cesena_ulf.toml --only design,bench,coverage,mutants`` on the RTL of
-commit ``1b33108``, which holds the register file's two-stage read path (review row C1).
+These figures come from release 1.8's sign-off of the partition (``runs/release_1_8.rst``) and from
+``signoff run signoff/cesena_ulf.toml --only lock,design,bench,coverage,mutants`` on the RTL of commit ``df4d01e``,
+the same RTL, in the continuous integration run of that commit.
 
 .. list-table::
    :header-rows: 1
@@ -83,21 +84,24 @@ commit ``1b33108``, which holds the register file's two-stage read path (review 
      - 224 (528,320 data slots, all full data words)
    * - ``bench_trigger_latency_cycles``
      - 7 in every cycle
-   * - Line and branch coverage
-     - 99.4% and 99.2%
+   * - Line and branch coverage, top draw
+     - 100% (723 of 723) and 99.6% (249 of 250, the test-mode arm of ``ulf_reset_sync``)
+   * - Line and branch coverage, partition draw
+     - 100% and 98.5%
    * - Mutants, all modules
      - 30 of 30 caught
    * - Mutants, control logic
-     - 17 of 20 caught
+     - 18 of 20 caught, 1 more proved equivalent
    * - Mutants of the partition, all and control
-     - 29 of 30 and 18 of 20 caught
+     - 28 of 30 (1 more proved equivalent) and 18 of 20 (3 set aside by the tool's rule) caught
 
 Known survivors
 ---------------
 
-The top's draw leaves three survivors and the partition's draw three more, and no port shows them. For the
-top's three, a digest of every output over every cycle of all eight runs at two seeds was the same with and
-without each of them. The partition's three pass all eight runs from the all-ones start of the mutant check.
+The top's draw leaves two survivors and the partition's draw four. For five of them no port shows the change.
+The sixth, ``request_seen`` of the partition's collar without reset, shows only in a case that no run makes, and
+it stands as a gap of the bench. Up to release 1.7 the draws left three survivors each, and for the top's three a
+digest of every output over every cycle of all eight runs at two seeds was the same with and without each of them.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +114,6 @@ without each of them. The partition's three pass all eight runs from the all-one
    * - ``record_valid`` of the arbiter never reset
      - Its input is held at 0 during reset, and a reset of the specified length contains clock edges, so it
        loads 0 before the release.
-   * - A disabled channel still loads its FIFO entry
-     - A disabled channel's FIFO is emptied at every edge, so the loaded entry is never read. Only the clock
-       gate's activity changes.
    * - ``captured_valid`` of the derandomizer never reset
      - Its input is cleared at once by the reset, and at least two clock edges fall inside a reset of the
        specified length, so it holds 0 at the release. The one prefetch entry that it may load before that is
@@ -120,6 +121,15 @@ without each of them. The partition's three pass all eight runs from the all-one
    * - The clock gate of one loss counter held open
      - In the cycles that the mutant adds, the counter adds 0 and reloads its own value. Only the clock
        gate's activity changes.
+   * - The loss counters' registered read request stuck at 1
+     - ``cnt_value`` then follows the selected count in every cycle, but the register port takes it only in the
+       cycle after a read, when it holds the same value as without the mutant.
+   * - ``request_seen`` of the partition's memory test collar never reset
+     - During a word reset it takes ``mbist_en`` at every edge. Only when ``mbist_en`` is high in the last five
+       cycles of a reset and low after it does the mutant hold the picks for up to five cycles after the release,
+       which delays the first words. No run raises ``mbist_en`` during a word reset, so this survivor is a gap of
+       the bench: a run that does, with hits right after the release and a bound on their latency, would catch
+       it. That run was not written for release 1.8.
    * - The loss counter read register stuck at 1
      - It only reloads ``cnt_value`` after the top has sampled it, and register transfers never overlap, so
        ``reg_rdata`` is unchanged.

@@ -289,3 +289,23 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - not recorded
      - 0 router, 0 deck (partition); 27 router, 4 deck, 1 LVS short (top)
      - 405,582 (partition), 420,513 (top)
+   * - :doc:`release_1_8`
+     - both levels
+     - release 1.8 (commit ``df4d01e``), sign-off of both levels after three RTL mends; first top ECO stopped on
+       177 router violations over interleaver SRAM 3 (FLW-0977)
+     - +0.606 (partition), +0.068 (top before its ECO)
+     - 0.000
+     - +0.049 (partition)
+     - 0
+     - 0 router, 0 deck (partition); 2 router before the ECO, 177 in the ECO (top)
+     - 413,801 (partition)
+   * - :doc:`release_1_8`
+     - ``cesena_ulf``
+     - release 1.8, the top's ECO again at ``ca325b3`` with 64 routing passes, and its sign-off; both levels signed
+       off
+     - +0.328
+     - 0.000
+     - +0.052
+     - 0
+     - 0 router, 0 deck
+     - 423,788

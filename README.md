@@ -6,31 +6,28 @@ frames at the top (`cesena_ulf`), interleaves the frames through SRAM and sends 
 8.8 Gb/s, with a word clock of 133.33 MHz. Every lane block also carries an 8-bit trigger field of its
 partition at a fixed latency of seven cycles. The design holds 15 two-port 256x32 SRAMs.
 
-<img src="runs/images/release_1_7_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
+<img src="runs/images/release_1_8_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
 
-**Release 1.7 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for
-the top `cesena_ulf`, and `signoff/pending` is empty. **Main is not:** its flow adds a scan buffer to each spare flop
-and two spare groups at the top, and the one release run of it, release 1.7.1 at `50e518b`
-(`runs/release_1_7_1.rst`), passed sign-off in the partition but failed the top's `routing`, `drc` and `lvs` on one
-net that the ECO's routing took across the Metal4 supply pins of interleaver SRAM 3. Every figure below is release
-1.7's unless it names release 1.7.1.
+**Release 1.8 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for
+the top `cesena_ulf`, and `signoff/pending` is empty. The run's own checks passed: the four-state reset simulation, the scan shift of
+all 20 chains, flat timing, the views against flat, the clock report, TopMetal2 spacing, utilization, the cell
+account, the spare table and the port launch. Every figure below is release 1.8's unless it names
+another release.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 carries spare cells in the base layers of both levels, 391 in the partition and 412 at the top, and
-takes the revision in the low four bits of `ULF_ID` from four ID cells beside the register file, so that a logic
-fix after tape-out needs metal masks only (`doc/integration.rst`, section "Spare cells and the revision"; the
-document "Metal-only ECO" describes the ECO stage). Each flow step runs at a fixed path with a fixed environment,
-and two clean builds of the release's commit from two checkout paths, with environments of 1.4 and 41 kB, gave
-equal databases at every stage of both levels. The partition's global route keeps its clock nets off Metal2, which
-removed the 112 register-path hold buffers of a detoured clock net (`runs/ulf_group_08_global_route_hold.rst`), and
-the top's ECO checks the typical corner at the partition inputs and the nets into each cell that it upsizes. A new
-check compares setup through the partition's slow view with flat. No release after 1.2 changes function, outline
-or target, and `ULF_ID` still reads `0xCE51`. Release 1.7's figures come from one uninterrupted run of
-`make -k -j2 signoff` and then `make handoff` at commit `4cd1c8e`, from a clean checkout with an empty build folder,
-recorded in `runs/release_1_7.rst`. Of the run's own checks, the spare table fails on two of the top's spare flops,
-which the flow upsized (known limits below), and the flat sessions and the cell account failed on the new cells and
-passed on the same build once those two checks were mended.
+Release 1.8 mends three RTL defects and lays both levels out again. A memory test stopped after its last March
+operation no longer raises `mbist_done`, a test stopped within its first four cycles no longer lets the partitions'
+derandomizer SRAMs work next to the rise of `BIST_EN`, and a lone head's wait counts cycles of `clk_word` from its
+hit's arrival, whatever the bunch resets. The bench has three runs more, `mbist_stop`, `mbist_pulse` and
+`bunch_wait`, which fail on the RTL before the mend. The partition holds one 8-bit register a channel more, and its
+starting utilization at the frozen outline is 0.536 (0.529 before). The top's ECO now routes with 64 passes and
+keeps Metal4 over the SRAMs out of its global routing, and it stops on any router violation that it leaves,
+where release 1.7.1's only warned. Release 1.8 keeps the spare cells, their scan buffers and the ID cells of
+release 1.7.1 (`doc/integration.rst`, section "Spare cells and the revision"), and `ULF_ID` still reads `0xCE51`.
+The run is recorded in `runs/release_1_8.rst`: a clean checkout and build folder, `make -k -j2 signoff` from
+commit `df4d01e`, and the top's ECO and sign-off again at `ca325b3` after the first top ECO stopped on router
+violations.
 
 ```
 SIGNOFF PASS ulf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -41,6 +38,7 @@ Releases:
 
 | Release | Run at commit | Tag, on commit | Record | Sign-off |
 |---|---|---|---|---|
+| 1.8 | `df4d01e`, top's ECO at `ca325b3` | `v1.8`, the commit of its record | `runs/release_1_8.rst` | both levels PASS; the first top ECO stopped on 177 router violations over SRAM 3 and ran again with 64 passes |
 | 1.7.1 | `50e518b` | none | `runs/release_1_7_1.rst` | partition PASS, top FAIL: `routing`, `drc`, `lvs` on one net over SRAM 3 after the ECO's routing; not released |
 | 1.7 | `4cd1c8e` | `v1.7`, `bde20ff` | `runs/release_1_7.rst` | both levels PASS; the spare table fails on two top spare flops that the flow upsized |
 | 1.6 | `9fb655f` | `v1.6`, `be08e53` | `runs/release_1_6.rst` | both levels PASS; a first run at `42f54e7` failed the top's transition limit at one SRAM pin |
@@ -58,36 +56,41 @@ ECO stage, which no flow step runs (`runs/release_1_7.rst`).
 
 ## Targets and results
 
-Every layout figure below comes from the release 1.7 run.
+Every layout figure below comes from the release 1.8 run (`runs/release_1_8.rst`).
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Word clock, partition | 133.33 MHz (7.5 ns), slow and fast, every mode | setup +0.458 ns, hold +0.043 ns | signoff `slack` |
-| Word clock, top | as above | setup +0.504 ns, hold +0.039 ns | signoff `slack` |
-| Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.828 ns, hold +0.053 ns | `make checks`, `doc/flat_timing.rst` |
+| Word clock, partition | 133.33 MHz (7.5 ns), slow and fast, every mode | setup +0.606 ns, hold +0.049 ns | signoff `slack` |
+| Word clock, top | as above | setup +0.328 ns, hold +0.052 ns | signoff `slack` |
+| Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.257 ns, hold +0.052 ns | `make checks`, `doc/flat_timing.rst` |
+| Clock uncertainty | setup 0.25 ns, hold 50 ps | 0.25 ns and 0.05 ns on every clock in every mode | signoff `sdc` |
+| Port budgets | channel inputs 3.0 ns, lane outputs 3.4 ns, west inputs 3.75 ns, register port 40% of its period | as specified in every mode; partition ports from `doc/partition_budgets.rst` | signoff `sdc`, `slack` |
+| Scan shift | 25 MHz | shift mode at 40 ns: setup +13.9 ns partition, +16.6 ns top, at slow; every chain shifts and captures | signoff `slack`, `make checks` (scan shift) |
 | Sustained readout | 224 bits a cycle | 224.00 | signoff `bench`, `+test=workload` |
 | Trigger latency | at most 7 cycles, constant | 7 in every block | signoff `bench` |
+| Starting utilization | 53% | partition 53.6%, top 53.7% at the frozen outlines | `make checks` (utilization) |
+| Channels between partitions | at most 30 um | 30.00 um, all three | `make checks` (utilization) |
 | Die outline | 3,080.72 um x 2,060.72 um within 0.1% | 3080.72 um x 2060.72 um | signoff `goals` |
 | Partition outline | 727.68 um x 1,417.50 um within 0.1% | 727.68 um x 1417.50 um | signoff `goals` |
-| Port skew of `clk_word` at the top | at most 0.5 ns (with macros) | 0.402 ns in func at slow (the same in mbist) | signoff `clocks` |
-| Clock slew at typical | at most 150 ps | partition 114.0 ps, top 121.5 ps | signoff `clocks` |
-| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.054%, top 0.530% | signoff `ir` |
-| DRC and LVS | clean, no waiver | 0 and 0 markers, LVS pass | signoff `drc`, `lvs` |
-| Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | signoff `coverage` |
-| Power, sustained workload | reported | partition 41.3 mW, top 275.2 mW (typical) | signoff `power` |
-| Spare cells | a metal-only fix | partition 391 (2.02% of placed cells), top 412 (2.21%) | `make spare-table` |
+| Port skew of `clk_word` at the top | at most 0.5 ns (with macros) | 0.431 ns in func at slow (the same in mbist) | signoff `clocks` |
+| Clock slew at typical | at most 150 ps | partition 108.8 ps, top 88.0 ps | signoff `clocks` |
+| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.056%, top 0.536% | signoff `ir` |
+| DRC and LVS | clean, no waiver | 0 markers at both levels, LVS pass | signoff `drc`, `lvs` |
+| Coverage | 90% lines and branches | top draw 100% lines, 99.6% branches; partition draw 100% and 98.5% | signoff `coverage` |
+| Power, sustained workload | reported | partition 41.8 mW, top 278.1 mW (typical) | signoff `power` |
+| Spare cells | a metal-only fix | partition 391 (2.01% of placed cells), top 446 (2.37%) | `make spare-table` |
 | Two builds of one commit | equal databases | 72 of 72 stages equal at both levels | `make compare-builds` |
 
 ## Cells
 
 Cells at synthesis and as placed in the final databases (`scripts/cell_counts.py`, and by source
-`make cell-account`), releases 1.2 to 1.7. Buffers include port buffers, fanout and slew repair, SRAM pin
+`make cell-account`), releases 1.2 to 1.8. Buffers include port buffers, fanout and slew repair, SRAM pin
 buffers, the clock tree and hold and delay cells. Spares and their tie cells are counted apart from the functional
 cells, and the top's tie cells include the revision's eight ID cells from release 1.7. Antenna diodes, fill, decap
 and taps are not counted. The whole design counts the partition four times, against the roughly 74,000 cells that
 the requirements expect. The partition of releases 1.4 to 1.6 is release 1.3's layout.
 
-| Level | Release | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Spares | Spare ties | Cells |
+| Level | Release | Stage | Logic | Flip-flops | Buffers and delay cells | Tie cells | Spares | Spare ties and scan buffers | Cells |
 |---|---|---|---|---|---|---|---|---|---|
 | `ulf_group` | 1.2 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 0 | 0 | 13,487 |
 | `ulf_group` | 1.2 | placed | 7,544 | 3,761 | 6,934 | 3,274 | 0 | 0 | 21,513 |
@@ -95,6 +98,8 @@ the requirements expect. The partition of releases 1.4 to 1.6 is release 1.3's l
 | `ulf_group` | 1.3 to 1.6 | placed | 7,544 | 3,761 | 6,973 | 762 | 0 | 0 | 19,040 |
 | `ulf_group` | 1.7 | synthesis | 7,544 | 3,761 | 2,180 | 2 | 0 | 0 | 13,487 |
 | `ulf_group` | 1.7 | placed | 7,544 | 3,761 | 6,758 | 770 | 391 | 115 | 19,339 |
+| `ulf_group` | 1.8 | synthesis | 7,356 | 3,902 | 2,160 | 2 | 0 | 0 | 13,420 |
+| `ulf_group` | 1.8 | placed | 7,356 | 3,902 | 6,834 | 791 | 391 | 161 | 19,435 |
 | `cesena_ulf` | 1.2 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 0 | 0 | 9,094 |
 | `cesena_ulf` | 1.2 | placed | 4,479 | 3,282 | 8,703 | 3,169 | 0 | 0 | 19,633 |
 | `cesena_ulf` | 1.3 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 0 | 0 | 9,094 |
@@ -107,6 +112,8 @@ the requirements expect. The partition of releases 1.4 to 1.6 is release 1.3's l
 | `cesena_ulf` | 1.6 | placed | 4,479 | 3,282 | 8,582 | 1,515 | 0 | 0 | 17,858 |
 | `cesena_ulf` | 1.7 | synthesis | 4,515 | 3,282 | 1,307 | 10 | 0 | 0 | 9,114 |
 | `cesena_ulf` | 1.7 | placed | 4,515 | 3,282 | 8,738 | 1,538 | 412 | 121 | 18,606 |
+| `cesena_ulf` | 1.8 | synthesis | 4,487 | 3,282 | 1,340 | 10 | 0 | 0 | 9,119 |
+| `cesena_ulf` | 1.8 | placed | 4,487 | 3,282 | 8,865 | 1,542 | 446 | 187 | 18,809 |
 | whole design | 1.2 | synthesis | | | | | | | 63,042 |
 | whole design | 1.2 | placed | | | | | | | 105,685 |
 | whole design | 1.3 | synthesis | | | | | | | 63,042 |
@@ -119,6 +126,8 @@ the requirements expect. The partition of releases 1.4 to 1.6 is release 1.3's l
 | whole design | 1.6 | placed | | | | | | | 94,018 |
 | whole design | 1.7 | synthesis | | | | | | | 63,062 |
 | whole design | 1.7 | placed | | | | | | | 95,962 |
+| whole design | 1.8 | synthesis | | | | | | | 62,799 |
+| whole design | 1.8 | placed | | | | | | | 96,549 |
 
 Release 1.3 placed 93,935 cells against 105,685 in release 1.2. Shared tie cells took 11,695 of the 16,265 tie
 cells (the ties of SRAM pins stay beside their macros), and the top's hold buffers fell from 818 to 325 once the
@@ -135,7 +144,10 @@ with 115 tie cells to each partition and 412 with 121 to the top. Without them t
 207 fewer than release 1.6, since its clock nets now keep off Metal2 at global route and the repair there added 25
 hold buffers where it had added 161. The top places 18,073, 215 more, of them 156 buffers on its new placement and
 36 logic cells at synthesis, where the revision bits are no longer constants. The whole design places 95,962 cells
-with the spares and 93,405 without.
+with the spares and 93,405 without. Release 1.8's partition synthesizes 141 flip-flops more (a wait
+register of 8 bits a channel, the cycle counter and the collar's five samples of `mbist_en`) and 188 logic cells
+fewer, since no FIFO selects its head's bunch any more. Release 1.7.1's scan buffers (one a spare flop) count with
+the spare ties from release 1.8's rows on. The whole design places 96,549 cells with the spares and 93,708 without.
 
 ## Power
 
@@ -147,12 +159,14 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 | `ulf_group` | 1.2 | 13.0 | 13.4 | 4.3 | 14.8 | 0.0 | 0.007 | 45.5 |
 | `ulf_group` | 1.3 to 1.6 | 7.9 | 13.4 | 4.6 | 14.8 | 0.0 | 0.006 | 40.6 |
 | `ulf_group` | 1.7 | 8.4 | 13.8 | 4.4 | 14.8 | 0.0 | 0.006 | 41.3 |
+| `ulf_group` | 1.8 | 8.8 | 14.1 | 4.1 | 14.8 | 0.0 | 0.006 | 41.8 |
 | `cesena_ulf` | 1.2 | 25.1 | 19.9 | 8.0 | 56.5 | 182.1 | 0.008 | 291.7 |
 | `cesena_ulf` | 1.3 | 24.6 | 20.0 | 7.4 | 56.5 | 162.5 | 0.007 | 271.0 |
 | `cesena_ulf` | 1.4 | 24.8 | 20.1 | 7.3 | 56.5 | 162.5 | 0.007 | 271.2 |
 | `cesena_ulf` | 1.5 | 24.8 | 20.2 | 7.3 | 56.5 | 162.5 | 0.007 | 271.3 |
 | `cesena_ulf` | 1.6 | 24.4 | 20.1 | 7.5 | 56.5 | 162.5 | 0.007 | 270.9 |
 | `cesena_ulf` | 1.7 | 25.6 | 20.2 | 7.8 | 56.5 | 165.2 | 0.008 | 275.2 |
+| `cesena_ulf` | 1.8 | 26.2 | 20.5 | 7.7 | 56.5 | 167.3 | 0.008 | 278.1 |
 
 ## Known limits
 
@@ -162,13 +176,15 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 - Up to release 1.5 the views were written from the flow's typical extraction at every corner, and the flat
   sessions lost the capacitance on the partition's port nodes where OpenSTA joined the two levels' SPEF files
   (`runs/cesena_ulf_11_view_extraction.rst`). Release 1.6's views read sign-off's extraction of their corner, and the
-  flat sessions one merged SPEF: both give the top worst setup +0.828 ns and hold +0.053 ns, and in release 1.7
-  +0.504 and +0.039 ns. Through the fast view, hold behind the partition outputs reads at most 0.2 ps better than
-  flat in release 1.6 and 0.0 ps in release 1.7 (`make check-view-hold`); at the channel
+  flat sessions one merged SPEF. In release 1.8 the top reads setup +0.328 ns and hold +0.052 ns through the
+  views, and the flat sessions +0.257 ns and +0.052 ns, the setup from the same input `scan_in[7]` on to the
+  scan flop `u_derandomizer.rd_data[48]` in `u_group0`. Through the fast
+  view, hold behind the partition outputs reads at most 0.2 ps better than flat in release 1.6 and 0.0 ps in
+  releases 1.7 and 1.8 (`make check-view-hold`); at the channel
   inputs the fast view reads worse than flat. Through the slow view, setup behind the partition outputs reads at
-  most 13 ps better than flat on release 1.6's layouts and 19 ps on release 1.7's, at `scan_out[7]` with 1.68 ns of
-  slack, where a weak partition driver sees a long top net (`make check-view-setup`, which allows 20 ps, so its
-  margin there is 1 ps). At the 1,956 checked partition inputs the slow view reads setup 19 ps to 1.82 ns better than flat on release 1.7's build (median 30 ps), more where
+  most 13 ps better than flat on release 1.6's layouts, 19 ps on release 1.7's, at `scan_out[7]` with 1.68 ns of
+  slack, where a weak partition driver sees a long top net, and 11.7 ps on release 1.8's (`make check-view-setup`,
+  which allows 20 ps). At the 1,956 checked partition inputs the slow view reads setup 19 ps to 1.82 ns better than flat on release 1.7's build (median 30 ps), more where
   the top delivers a slower transition at the pin, and the most at `rst_word_n`, whose max-delay path ends at a
   check that takes the partition's clock latency. That comparison (`make check-view-setup-inputs`) fails on the
   builds of releases 1.6 and 1.7 and is kept out of `make checks` as a known miss: the views' check arcs do not
@@ -187,23 +203,22 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   Another machine can still differ where its tools or their paths differ, which was not tried. Release 1.5's ECO
   bounds register clock pins at 0.15 ns at slow, a figure that restates sign-off's 150 ps limit at typical by hand,
   since that limit is the tool's own rule and in no file that the flow reads.
-- The whole design holds 93,405 functional cells as placed (95,962 with the spares) against the 74,000 that the
+- The whole design holds 93,708 functional cells as placed (96,549 with the spares) against the 74,000 that the
   requirements expect. What holds it
   above: the fanout limit of 8, which sign-off keeps on every net, so the mode and scan enables and the wide
   decoded nets need buffer trees (about 11,400 buffers from placement); one buffer at each switching port, which
   sign-off wants (4,300 with the 1,600 channel pins); the SRAM pin buffers (2,560); and the hold buffers at the
   partitions' input ports, which the top's measured launch still needs (about 490 a partition).
-- The partition's setup margin is +0.458 ns, against +0.625 ns in release 1.6 and +0.926 ns in release 1.2. Its
-  worst paths start at inputs, which carry 0.30 pF of top wire behind their drivers, and in release 1.7 the worst,
-  `bunch_count[1]` into `bunch[1]`, passes a hold delay cell of 1.13 ns at slow that the input's hold budget needs.
-  Its clock slew at typical is 114.0 ps of 150, against 70.3 ps with the `sg13g2_buf_16` tree.
-- The top's worst setup path in release 1.7 is the memory-test data broadcast from `u_bist_collar.expected[0]` to
-  `A_BIST_DIN[31]` of interleaver SRAM 6 in func and mbist at slow (+0.504 ns), through a chain of 14 buffers. It
-  was the worst in release 1.3 too (+0.340 ns, 2.2 ns in release 1.2); why that tree comes out slow on some
-  placements was not found. In release 1.6 the worst ran from `u_sequencer.kind_valid[2]` to
-  `g_lane[1].u_lane.payload[16]` (+0.828 ns).
+- The partition's setup margin is +0.606 ns in release 1.8, against +0.458 ns in release 1.7 and +0.926 ns in
+  release 1.2. Its worst path runs from the input `mbist_port_b` into `u_bist_collar.bist_b_men[0]`, and its worst
+  paths start at inputs, which carry 0.30 pF of top wire behind their drivers. Its clock slew at typical is
+  108.8 ps of 150, against 70.3 ps with the `sg13g2_buf_16` tree.
+- The top's worst setup path in release 1.8 runs from the input `scan_in[7]` to `u_group0`'s `scan_in[3]` in func
+  at slow (+0.328 ns), from a top input through the top's repeaters to a partition input. In release 1.7 the worst was the memory-test data broadcast from
+  `u_bist_collar.expected[0]` to `A_BIST_DIN[31]` of interleaver SRAM 6 (+0.504 ns), through a chain of 14 buffers,
+  and in release 1.6 the path from `u_sequencer.kind_valid[2]` to `g_lane[1].u_lane.payload[16]` (+0.828 ns).
 - The top's clock tree keeps `sg13g2_buf_16`; smaller buffers were not tried there, since its clock slew was 125 of
-  150 ps when that was decided (121.5 ps in release 1.7).
+  150 ps when that was decided (88.0 ps in release 1.8).
 - The spare flops and their scan buffers can be marked `dont_touch` only after the ECO's last repair: held from
   the tree on, a flop stopped the top's repair after the tree with RSZ-3006, and a held scan buffer stopped the
   partition's hold repair with RSZ-3009, since the resizer fails rather than skip a net whose load pin or only load
@@ -215,16 +230,22 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   extracted, although its wires join every pin: the wire ordering left the tie's branch unjoined where it meets the
   others, and routing the net again from the same place gave the same wires. The ECO now takes the nets that
   sign-off's parasitics check of the routed layout names and moves the tie of each spare tie net to the nearest free
-  place, so that its net is routed again (`scripts/partial_nets.py`, `ulf_move_partial_ties`). A functional net read
-  so would not be mended: the ECO's second extraction would stop the flow on it.
-- The timing ECO's routing only warns about the router violations that it leaves, and sign-off is the check on
-  them. Release 1.7.1's top ECO left 40 after its first round and 27 after its second, those 27 all on one net,
-  `net13362`, from a long-wire buffer below interleaver SRAM 3 to SRAM pin buffers above it, which the router took
-  across the SRAM on Metal4, over its supply pins; sign-off failed `routing`, `drc` and `lvs` on it. Why the router
-  took that way in the ECO was not found. The metal-only ECO's trial on that top stopped on the same net.
+  place, so that its net is routed again (`scripts/partial_nets.py`, `ulf_move_partial_ties`). Release 1.8's routed
+  partition had one such net, `ulf_spare_16_low_0`, and the ECO moved its tie by (0.96, -3.78) um. A functional net
+  read so would not be mended: the ECO's second extraction would stop the flow on it.
+- The timing ECO's routing stops the flow with FLW-0977 on any router violation that it leaves (since release 1.8;
+  release 1.7.1's top ECO only warned, and sign-off then failed `routing`, `drc` and `lvs` on one net). Nets that
+  the ECO splits or rebuilds across the interleaver SRAMs are the hard case: release 1.8's first top ECO stopped on
+  177 violations over SRAM 3 with 12 passes, and the top's ECO now routes with 64. Metal4 over the SRAMs is taken
+  out of the ECO's global routing, which alone did not keep the detailed router out of the gaps between the SRAMs'
+  Metal4 supply pins (`runs/release_1_8.rst`).
 - Antenna repair sets every cell on a net that it repairs to PLACED, so the flow fixes the spare and ID cells again
   after global and detailed routing and after each ECO routing step (2 cells in release 1.7's top). A spare moved by
   the repair's legalization in between would not be noticed; the spare table checks status and cell, not place.
+- The metal-only ECO stage, its edit files in `tests/cases/` and its self-test (`make metal-eco-selftest`) are
+  outside the build and CI, and release 1.8's layout was not tried with them. The revision trial last ran on
+  release 1.7's top at commit `4cd1c8e` and on release 1.7.1's at `50e518b`, and the dry run on release 1.6's at
+  `9fb655f` (`runs/cesena_ulf_13_metal_eco_trial.rst`).
 - The metal-only ECO routes the changed nets incrementally, but the detailed router rips up other nets near its
   work: the revision trial changed 4 nets and rerouted 49 (`runs/release_1_7.rst`). Its result needs sign-off's
   timing as well as the layout checks, and the trial ran only `frozen`, `routing`, `antenna`, `drc` and `lvs`.
