@@ -25,9 +25,10 @@ starting utilization at the frozen outline is 0.536 (0.529 before). The top's EC
 keeps Metal4 over the SRAMs out of its global routing, and it stops on any router violation that it leaves,
 where release 1.7.1's only warned. Release 1.8 keeps the spare cells, their scan buffers and the ID cells of
 release 1.7.1 (`doc/integration.rst`, section "Spare cells and the revision"), and `ULF_ID` still reads `0xCE51`.
-The run is recorded in `runs/release_1_8.rst`: a clean checkout and build folder, `make -k -j2 signoff` from
-commit `df4d01e`, and the top's ECO and sign-off again at `ca325b3` after the first top ECO stopped on router
-violations.
+The run is recorded in `runs/release_1_8.rst`: a clean checkout and build folder, laid out from commit `696eb16`
+and handed after the partition's routing to `make -k -j2 signoff` at `df4d01e`, which adds the bench runs and
+documents and no flow input, then the top's ECO and sign-off again at `ca325b3` after the first top ECO stopped on
+router violations.
 
 ```
 SIGNOFF PASS ulf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
