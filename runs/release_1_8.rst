@@ -38,6 +38,8 @@ The layout was laid out once from a clean checkout with an empty build folder, a
      - 14:46
    * - Own checks, generated documents, cell account, spare table, port launch; ``make`` exits 0
      - 15:12:16
+   * - ``make handoff`` exits 0, 6 of 6 views of each level checked against its database
+     - 15:31:31
 
 The partition's sign-off line::
 
