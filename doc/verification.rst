@@ -121,9 +121,6 @@ digest of every output over every cycle of all eight runs at two seeds was the s
    * - The clock gate of one loss counter held open
      - In the cycles that the mutant adds, the counter adds 0 and reloads its own value. Only the clock
        gate's activity changes.
-   * - The loss counters' registered read request stuck at 1
-     - ``cnt_value`` then follows the selected count in every cycle, but the register port takes it only in the
-       cycle after a read, when it holds the same value as without the mutant.
    * - ``request_seen`` of the partition's memory test collar never reset
      - During a word reset it takes ``mbist_en`` at every edge. Only when ``mbist_en`` is high in the last five
        cycles of a reset and low after it does the mutant hold the picks for up to five cycles after the release,
