@@ -166,6 +166,14 @@ The first round took 38 passes. The top's sign-off line::
 
 The top's worst setup path sits at +0.328 ns in func and mbist at slow, against +0.068 ns before its ECO.
 
+.. image:: images/release_1_8_cesena_ulf.png
+   :width: 600
+   :alt: Release 1.8's routed top, the four partitions below the two rows of interleaver SRAMs
+
+.. image:: images/release_1_8_ulf_group.png
+   :width: 300
+   :alt: Release 1.8's routed partition, the two derandomizer SRAMs at the north corners
+
 Second build
 ------------
 
