@@ -54,9 +54,9 @@ inputs_gp = flow/common/scan_stitch.tcl flow/common/scan_procs.tcl flow/common/c
 inputs_place = flow/$(1)/config.mk:Placement
 inputs_cts = flow/common/post_cts.tcl flow/common/sram_pin_buffers.tcl flow/common/scan_reorder.tcl flow/common/scan_procs.tcl \
   $(wildcard flow/$(1)/*_cts.tcl) flow/$(1)/config.mk:Clock\ tree
-inputs_route = flow/$(1)/config.mk:Routing flow/common/fix_spares.tcl $(wildcard flow/$(1)/partition_diodes.tcl flow/$(1)/pre_global_route.tcl)
+inputs_route = flow/$(1)/config.mk:Routing flow/common/fix_spares.tcl flow/common/macro_diodes.tcl flow/$(1)/pre_global_route.tcl
 inputs_final = flow/$(1)/config.mk:Final
-inputs_eco = scripts/partial_nets.py flow/common/eco_procs.tcl flow/common/eco_hold.tcl flow/common/eco_reference.tcl flow/common/eco_route.tcl \
+inputs_eco = scripts/partial_nets.py flow/common/eco_procs.tcl flow/common/macro_diodes.tcl flow/common/eco_hold.tcl flow/common/eco_reference.tcl flow/common/eco_route.tcl \
   flow/common/fix_spares.tcl \
   flow/$(1)/eco.tcl $(wildcard flow/$(1)/eco_pins.tcl flow/$(1)/partition_pins.tcl flow/$(1)/clock_pins.tcl flow/$(1)/slew_drivers.tcl) \
   $(wildcard constraints/$(1)_*.sdc) signoff/$(1).toml flow/$(1)/config.mk:ECO

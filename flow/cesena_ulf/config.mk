@@ -85,7 +85,7 @@ export SETUP_SLACK_MARGIN = 0.3
 # Resistance-aware routing is left off: with it, the incremental routing of repair_design stopped on GRT-0183 (heap
 # underflow in 3D maze routing, a known fault of this OpenROAD release)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(ULF_ROOT)/flow/cesena_ulf/partition_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ULF_ROOT)/flow/cesena_ulf/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Fix the spare cells again after the antenna repairs of global and detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(ULF_ROOT)/flow/common/fix_spares.tcl

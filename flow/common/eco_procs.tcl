@@ -1,5 +1,7 @@
 # Timing ECO procedures of both levels
 
+source $::env(ULF_ROOT)/flow/common/macro_diodes.tcl
+
 # Master, place and nets of a cell
 proc ulf_cell_state {inst} {
   set nets {}
@@ -218,9 +220,11 @@ proc ulf_keep_off_sram_metal4 {} {
   puts "eco: Metal4 taken out of global routing over $count SRAMs"
 }
 
-# Route every net on a cell changed since the state was saved, then repair antennas until none is left
+# Give the new gates on the macros' nets their diodes, route every net on a cell changed since the state was saved,
+# then repair antennas until none is left
 proc ulf_route_changes {state report passes antenna_rounds} {
   remove_fillers
+  ulf_place_diodes [ulf_macro_diodes]
   ulf_keep_off_sram_metal4
   global_route -start_incremental
   set changed [ulf_changed_cells $state]

@@ -5,3 +5,10 @@
 # route then read the registers behind it 0.13 ns late against their launching registers at fast, and put 112 hold
 # buffers on register paths that did not need them. Without Metal2 the net took 1,037 um and no such buffer was added.
 set_routing_layers -clock Metal3-$::env(MAX_ROUTING_LAYER)
+
+# Antenna diodes at the SRAM pins
+source $::env(ULF_ROOT)/flow/common/macro_diodes.tcl
+ulf_macro_diodes
+global_connect
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,176 @@
+# Antenna diodes at the pins of the hardened blocks
+#
+# check_antennas reads a net only as far as a macro's edge: the partition's abstract and the SRAM's LEF give areas
+# for the pins, but the GDS adds the macro's own wire and gates, and a driver inside a macro protects the net only
+# from the layer that joins it. So every input pin of a partition or an SRAM gets an sg13g2_antennanp just outside
+# the macro's edge, and every gate that a partition output drives gets one beside it. A diode protects only the
+# metal that joins it, so it stands at the gate it guards, and the pass runs again ahead of each ECO route, where
+# repair has put new gates on these nets.
+#
+# Tied SRAM pins get none: the tie cell stands at the pin, and its output diffusion joins the net on Metal1.
+
+# Masters whose pins get diodes, and the name prefix of the diodes at each
+set ::ulf_diode_macros {ulf_group partition_diode RM_IHPSG13_2P_256x32_c2_bm_bist sram_diode}
+# A diode on the same net within this distance of the place it would take stands in for a new one: at a macro pin,
+# where the legalizer spreads a row of them, and at a gate
+set ::ulf_diode_reach_um {pin 25.0 gate 8.0}
+# Distance of a pin's diode from the macro's edge, beyond the 10 um halo
+set ::ulf_diode_offset_um 12.0
+
+# Next free index of each diode prefix, read once from the database
+proc ulf_diode_indices {} {
+  if {[info exists ::ulf_diode_next]} {
+    return
+  }
+  set ::ulf_diode_next [dict create]
+  foreach {master prefix} $::ulf_diode_macros {
+    dict set ::ulf_diode_next $prefix 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(\w+_diode)_(\d+)$} [$inst getName] -> prefix index] && [dict exists $::ulf_diode_next $prefix]} {
+      if {$index >= [dict get $::ulf_diode_next $prefix]} {
+        dict set ::ulf_diode_next $prefix [expr {$index + 1}]
+      }
+    }
+  }
+}
+
+# 1 if a diode on the net lies within reach of the point
+proc ulf_diode_near {net x y kind} {
+  set reach [expr {[dict get $::ulf_diode_reach_um $kind] * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [$inst getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A new diode on the net at the point, unless one stands near it; the new instance or ""
+proc ulf_diode_at {net prefix kind x y} {
+  if {[ulf_diode_near $net $x $y $kind]} {
+    return ""
+  }
+  set block [ord::get_db_block]
+  set index [dict get $::ulf_diode_next $prefix]
+  dict set ::ulf_diode_next $prefix [expr {$index + 1}]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] "${prefix}_$index"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  return $inst
+}
+
+# 1 if a tie cell drives the net
+proc ulf_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Point just outside the macro's edge nearest the pin
+proc ulf_outside_pin {macro pin} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set offset [expr {round($::ulf_diode_offset_um * $units)}]
+  set height [expr {round(3.78 * $units)}]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gaps [list [expr {$y - [$macro yMin]}] bottom [expr {[$macro yMax] - $y}] top \
+              [expr {$x - [$macro xMin]}] left [expr {[$macro xMax] - $x}] right]
+  set edge [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+  switch $edge {
+    bottom {return [list $x [expr {[$macro yMin] - $offset - $height}]]}
+    top {return [list $x [expr {[$macro yMax] + $offset}]]}
+    left {return [list [expr {[$macro xMin] - $offset - $height}] $y]}
+    right {return [list [expr {[$macro xMax] + $offset}] $y]}
+  }
+}
+
+# Put the diodes that are missing at the hardened blocks' pins; the new diodes, not yet legal
+proc ulf_macro_diodes {} {
+  ulf_diode_indices
+  set block [ord::get_db_block]
+  set created {}
+  set counts [dict create]
+  foreach macro [$block getInsts] {
+    set master [[$macro getMaster] getName]
+    set index [lsearch -exact $::ulf_diode_macros $master]
+    if {$index < 0 || $index % 2 != 0} {
+      continue
+    }
+    set prefix [lindex $::ulf_diode_macros [expr {$index + 1}]]
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+
+      # Input pins: the diode just outside the macro's edge at the pin
+      if {[$iterm isInputSignal]} {
+        if {$master ne "ulf_group" && [ulf_tied $net]} {
+          continue
+        }
+        set inst [ulf_diode_at $net $prefix pin {*}[ulf_outside_pin $outline [$iterm getBBox]]]
+        if {$inst ne ""} {
+          lappend created $inst
+          dict incr counts "$master inputs"
+        }
+        continue
+      }
+
+      # Partition outputs: one diode beside each gate that the pin drives, other macros aside, whose inputs have
+      # their own
+      if {$master ne "ulf_group"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] isBlock] ||
+            [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+          continue
+        }
+        set box [$inst getBBox]
+        set diode [ulf_diode_at $net $prefix gate [$box xMax] [$box yMin]]
+        if {$diode ne ""} {
+          lappend created $diode
+          dict incr counts "gates driven by $master"
+        }
+      }
+    }
+  }
+  set summary [join [lmap {what count} $counts {format "%d at %s" $count $what}] ", "]
+  puts "antenna: [llength $created] diodes added[expr {$summary eq "" ? "" : ": $summary"}]"
+  return $created
+}
+
+# Legalize the new diodes alone, holding every other placed cell where it is
+proc ulf_place_diodes {diodes} {
+  if {[llength $diodes] == 0} {
+    return
+  }
+  set new [dict create]
+  foreach inst $diodes {
+    dict set new [$inst getName] 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
