@@ -9,8 +9,12 @@
 #
 # Tied SRAM pins get none: the tie cell stands at the pin, and its output diffusion joins the net on Metal1.
 
-# Masters whose pins get diodes, and the name prefix of the diodes at each
-set ::ulf_diode_macros {ulf_group partition_diode RM_IHPSG13_2P_256x32_c2_bm_bist sram_diode}
+# Masters whose pins get diodes: the name prefix of the diodes at each, whether the gates that its outputs drive get
+# diodes too, and whether its tied inputs get none
+set ::ulf_diode_macros {
+  ulf_group {prefix partition_diode loads 1 skip_tied 0}
+  RM_IHPSG13_2P_256x32_c2_bm_bist {prefix sram_diode loads 0 skip_tied 1}
+}
 # A diode on the same net within this distance of the place it would take stands in for a new one: at a macro pin,
 # where the legalizer spreads a row of them, and at a gate
 set ::ulf_diode_reach_um {pin 25.0 gate 8.0}
@@ -23,8 +27,8 @@ proc ulf_diode_indices {} {
     return
   }
   set ::ulf_diode_next [dict create]
-  foreach {master prefix} $::ulf_diode_macros {
-    dict set ::ulf_diode_next $prefix 0
+  dict for {master rule} $::ulf_diode_macros {
+    dict set ::ulf_diode_next [dict get $rule prefix] 0
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(\w+_diode)_(\d+)$} [$inst getName] -> prefix index] && [dict exists $::ulf_diode_next $prefix]} {
@@ -102,11 +106,10 @@ proc ulf_macro_diodes {} {
   set counts [dict create]
   foreach macro [$block getInsts] {
     set master [[$macro getMaster] getName]
-    set index [lsearch -exact $::ulf_diode_macros $master]
-    if {$index < 0 || $index % 2 != 0} {
+    if {![dict exists $::ulf_diode_macros $master]} {
       continue
     }
-    set prefix [lindex $::ulf_diode_macros [expr {$index + 1}]]
+    set prefix [dict get $::ulf_diode_macros $master prefix]
     set outline [$macro getBBox]
     foreach iterm [$macro getITerms] {
       set net [$iterm getNet]
@@ -116,7 +119,7 @@ proc ulf_macro_diodes {} {
 
       # Input pins: the diode just outside the macro's edge at the pin
       if {[$iterm isInputSignal]} {
-        if {$master ne "ulf_group" && [ulf_tied $net]} {
+        if {[dict get $::ulf_diode_macros $master skip_tied] && [ulf_tied $net]} {
           continue
         }
         set inst [ulf_diode_at $net $prefix pin {*}[ulf_outside_pin $outline [$iterm getBBox]]]
@@ -129,7 +132,7 @@ proc ulf_macro_diodes {} {
 
       # Partition outputs: one diode beside each gate that the pin drives, other macros aside, whose inputs have
       # their own
-      if {$master ne "ulf_group"} {
+      if {![dict get $::ulf_diode_macros $master loads]} {
         continue
       }
       foreach load [$net getITerms] {
