@@ -4,8 +4,10 @@
 # for the pins, but the GDS adds the macro's own wire and gates, and a driver inside a macro protects the net only
 # from the layer that joins it. So every input pin of a partition or an SRAM gets an sg13g2_antennanp just outside
 # the macro's edge, and every gate that a partition output drives gets one beside it. A diode protects only the
-# metal that joins it, so it stands at the gate it guards, and the pass runs again ahead of each ECO route, where
-# repair has put new gates on these nets.
+# metal that joins it, so it is put beside the pin or gate that it guards, and the pass runs again ahead of each ECO
+# route, where repair has put new gates on these nets or split them. Where the rows at a macro's edge are full, the
+# legalizer moves a diode away: the partition's SRAM pin diodes lay 34 um from their pins at the median and 55 um
+# at most in the partition built from commit 6a45aeb.
 #
 # Tied SRAM pins get none: the tie cell stands at the pin, and its output diffusion joins the net on Metal1.
 
@@ -15,9 +17,6 @@ set ::ulf_diode_macros {
   ulf_group {prefix partition_diode loads 1 skip_tied 0}
   RM_IHPSG13_2P_256x32_c2_bm_bist {prefix sram_diode loads 0 skip_tied 1}
 }
-# A diode on the same net within this distance of the place it would take stands in for a new one: at a macro pin,
-# where the legalizer spreads a row of them, and at a gate
-set ::ulf_diode_reach_um {pin 25.0 gate 8.0}
 # Distance of a pin's diode from the macro's edge, beyond the 10 um halo
 set ::ulf_diode_offset_um 12.0
 
@@ -39,25 +38,27 @@ proc ulf_diode_indices {} {
   }
 }
 
-# 1 if a diode on the net lies within reach of the point
-proc ulf_diode_near {net x y kind} {
-  set reach [expr {[dict get $::ulf_diode_reach_um $kind] * [[ord::get_db_block] getDbUnitsPerMicron]}]
+# 1 if a diode on the net guards the pin, named as instance/pin in the diode's property ulf_guards. The property
+# stays with the database, so a later pass knows each diode's pin however far the legalizer moved it, and a pin
+# whose net was split by a new buffer, or a new gate, has none until this pass gives it one.
+proc ulf_guarded {net key} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
       continue
     }
-    lassign [$inst getLocation] dx dy
-    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+    set guards [odb::dbStringProperty_find $inst ulf_guards]
+    if {$guards ne "NULL" && [$guards getValue] eq $key} {
       return 1
     }
   }
   return 0
 }
 
-# A new diode on the net at the point, unless one stands near it; the new instance or ""
-proc ulf_diode_at {net prefix kind x y} {
-  if {[ulf_diode_near $net $x $y $kind]} {
+# A new diode on the net at the point for the pin, unless one guards it already; the new instance or ""
+proc ulf_diode_at {net prefix pin x y} {
+  set key "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  if {[ulf_guarded $net $key]} {
     return ""
   }
   set block [ord::get_db_block]
@@ -67,6 +68,7 @@ proc ulf_diode_at {net prefix kind x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
+  odb::dbStringProperty_create $inst ulf_guards $key
   return $inst
 }
 
@@ -122,7 +124,7 @@ proc ulf_macro_diodes {} {
         if {[dict get $::ulf_diode_macros $master skip_tied] && [ulf_tied $net]} {
           continue
         }
-        set inst [ulf_diode_at $net $prefix pin {*}[ulf_outside_pin $outline [$iterm getBBox]]]
+        set inst [ulf_diode_at $net $prefix $iterm {*}[ulf_outside_pin $outline [$iterm getBBox]]]
         if {$inst ne ""} {
           lappend created $inst
           dict incr counts "$master inputs"
@@ -142,7 +144,7 @@ proc ulf_macro_diodes {} {
           continue
         }
         set box [$inst getBBox]
-        set diode [ulf_diode_at $net $prefix gate [$box xMax] [$box yMin]]
+        set diode [ulf_diode_at $net $prefix $load [$box xMax] [$box yMin]]
         if {$diode ne ""} {
           lappend created $diode
           dict incr counts "gates driven by $master"
