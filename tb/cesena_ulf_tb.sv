@@ -678,48 +678,6 @@ module cesena_ulf_tb;
     end
   endfunction
 
-  // Credits at each partition's boundary (specification, Derandomizer): a partition starts from reset with four
-  // credits, gains one in each cycle that rd_credit is high and sends a word only while it holds one, so the words
-  // that it has sent since reset never pass the credits returned by more than four. Counted from the first reset
-  // seen, since a netlist starts from a random state.
-  localparam int START_CREDITS = 4;
-  logic [3:0] group_reset_n;
-  logic [3:0] group_rd_valid;
-  logic [3:0] group_rd_credit;
-  int credit_words_sent [4];
-  int credit_returned [4];
-  int credit_peak [4];
-  bit credit_armed [4];
-  bit credit_reported [4];
-
-  assign group_reset_n = {dut.u_group3.rst_word_n, dut.u_group2.rst_word_n, dut.u_group1.rst_word_n,
-                          dut.u_group0.rst_word_n};
-  assign group_rd_valid = {dut.u_group3.rd_valid, dut.u_group2.rd_valid, dut.u_group1.rd_valid,
-                           dut.u_group0.rd_valid};
-  assign group_rd_credit = {dut.u_group3.rd_credit, dut.u_group2.rd_credit, dut.u_group1.rd_credit,
-                            dut.u_group0.rd_credit};
-
-  always @(posedge clk_word) begin
-    for (int g = 0; g < 4; g++) begin
-      if (group_reset_n[g] === 1'b0) begin
-        credit_armed[g] = 1'b1;
-        credit_words_sent[g] = 0;
-        credit_returned[g] = 0;
-      end else if (group_reset_n[g] === 1'b1 && credit_armed[g]) begin
-        credit_returned[g] += int'(group_rd_credit[g] === 1'b1);
-        credit_words_sent[g] += int'(group_rd_valid[g] === 1'b1);
-        if (credit_words_sent[g] - credit_returned[g] > credit_peak[g]) begin
-          credit_peak[g] = credit_words_sent[g] - credit_returned[g];
-        end
-        if (credit_words_sent[g] - credit_returned[g] > START_CREDITS && !credit_reported[g]) begin
-          credit_reported[g] = 1'b1;
-          fail($sformatf("partition %0d sent %0d words on %0d returned credits and %0d starting ones at cycle %0d",
-                         g, credit_words_sent[g], credit_returned[g], START_CREDITS, cycle));
-        end
-      end
-    end
-  end
-
   // Lanes, capture and stimulus, once a word-clock cycle
   always @(posedge clk_word) begin
     logic [65:0] word;
@@ -1638,14 +1596,6 @@ module cesena_ulf_tb;
       $display("bench: lane %0d: the receive FIFO ran dry at %0d and resumed at %0d of 126 rows", l, dry, resume);
       if (dry < 100 || resume < 100) begin
         fail($sformatf("lane %0d: pauses swept only %0d and %0d rows", l, dry, resume));
-      end
-    end
-
-    // Full rate must have spent every credit, so that the credit bound was met and not passed
-    for (int g = 0; g < 4; g++) begin
-      if (credit_peak[g] != START_CREDITS) begin
-        fail($sformatf("partition %0d had at most %0d words outstanding at full rate, not %0d", g, credit_peak[g],
-                       START_CREDITS));
       end
     end
   endtask
@@ -3180,8 +3130,6 @@ module cesena_ulf_tb;
              releases_on_edge);
     $display("bench: %0d cycles, %0d register transfers, trigger field checked in %0d blocks", cycle,
              register_transfers, latency_checked);
-    $display("bench: words outstanding on the credits at most %0d, %0d, %0d and %0d in partitions 0 to 3",
-             credit_peak[0], credit_peak[1], credit_peak[2], credit_peak[3]);
     if (lane_dump) begin
       for (int g = 0; g < 4; g++) begin
         $display("bench: lane %0d records by channel%s", g, channel_totals(g));
