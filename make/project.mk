@@ -6,7 +6,7 @@ SIGNOFF_RECORD ?= --record
 HANDOFF := $(CURDIR)/build/handoff
 
 .PHONY: base-digest receiver flat-docs cell-account spare-table port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
-  check-view-setup check-view-setup-inputs check-clocks check-tm2 check-utilization compare-builds signoff signoff-group signoff-top \
+  check-view-setup check-view-setup-inputs check-clocks check-tm2 check-antenna check-antenna-group check-antenna-top check-utilization compare-builds signoff signoff-group signoff-top \
   handoff ci ci-signoff ci-floorplan ci-early
 
 # Testbench runs in Verilator
@@ -94,7 +94,7 @@ model:
 	bash model/murphi/run.sh
 
 # Own checks of what the sign-off tool does not measure
-checks: check-reset check-scan check-flat-timing check-view-hold check-view-setup check-clocks check-tm2 check-utilization
+checks: check-reset check-scan check-flat-timing check-view-hold check-view-setup check-clocks check-tm2 check-antenna check-utilization
 
 check-reset:
 	$(PYTHON) scripts/reset_xcheck/run.py
@@ -128,6 +128,19 @@ check-clocks:
 check-tm2:
 	$(PYTHON) scripts/tm2_spacing.py --top cesena_ulf $(FLOW_WORK)/cesena_ulf/results/ihp-sg13g2/cesena_ulf/eco/6_final.gds
 
+# Antenna ratios of each level's final GDS, with the macros' own wire and gates, by the kit's deck made stricter at
+# run time (the top's GDS holds the partitions' and takes about half an hour)
+ANTENNA_THREADS ?= 8
+check-antenna: check-antenna-group check-antenna-top
+
+check-antenna-group:
+	$(PYTHON_EXE) scripts/strict_antenna.py --top ulf_group --threads $(ANTENNA_THREADS) \
+	  --gds $(FLOW_WORK)/ulf_group/results/ihp-sg13g2/ulf_group/eco/6_final.gds --out build/checks/strict_antenna/ulf_group
+
+check-antenna-top:
+	$(PYTHON_EXE) scripts/strict_antenna.py --top cesena_ulf --threads $(ANTENNA_THREADS) \
+	  --gds $(FLOW_WORK)/cesena_ulf/results/ihp-sg13g2/cesena_ulf/eco/6_final.gds --out build/checks/strict_antenna/cesena_ulf
+
 check-utilization:
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/utilization.py
 
@@ -156,6 +169,10 @@ checks-selftest:
 	  | grep "^base_digest: FAIL base layers differ"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/pin_table.py --selftest-bad | grep "^pin_table: FAIL cesena_ulf: 400 pins matching"
 	$(PYTHON) scripts/tm2_spacing.py --selftest-bad | grep "^tm2_spacing: FAIL 3 TopMetal2"
+	$(PYTHON_EXE) scripts/strict_antenna.py --selftest --threads 2 --out build/checks/strict_antenna/selftest \
+	  | grep "^strict_antenna: PASS 0 antenna items over 220 in selftest_good.gds"
+	$(PYTHON_EXE) scripts/strict_antenna.py --selftest-bad --threads 2 --out build/checks/strict_antenna/selftest \
+	  | grep "^strict_antenna: FAIL 7 antenna items over 220 in selftest_bad.gds"
 	$(PYTHON) scripts/compare_builds.py --selftest-bad \
 	  | grep "^compare_builds: FAIL 2 different, 1 missing of 3 stages, first differing stage ulf_group base/3_place.odb"
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/utilization.py --selftest-bad | grep "is 45.00 um, over 30.0 um"
