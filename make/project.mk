@@ -5,13 +5,17 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_RECORD ?= --record
 HANDOFF := $(CURDIR)/build/handoff
 
-.PHONY: base-digest receiver flat-docs cell-account spare-table port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
+.PHONY: base-digest receiver bench-group flat-docs cell-account spare-table port-launch bench vectors model model-selftest checks checks-selftest check-reset check-scan check-flat-timing check-merge-spef check-view-hold \
   check-view-setup check-view-setup-inputs check-clocks check-tm2 check-antenna check-antenna-group check-antenna-top check-utilization compare-builds signoff signoff-group signoff-top \
   handoff ci ci-signoff ci-floorplan ci-early
 
 # Testbench runs in Verilator
 bench:
 	bash tb/run.sh
+
+# Partition testbench runs in Verilator, at the partition's own pins
+bench-group:
+	bash tb/run_group.sh
 
 # Test vectors from the reference model (generated files, committed)
 vectors:
@@ -249,7 +253,7 @@ handoff:
 	@echo "handoff: views in $(HANDOFF)"
 
 # Checks of every landing
-ci: model-selftest check-merge-spef ci-signoff ci-flow ci-floorplan ci-early
+ci: model-selftest check-merge-spef bench-group ci-signoff ci-flow ci-floorplan ci-early
 	@echo "ci: PASS"
 
 ci-signoff:

@@ -50,6 +50,12 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Partition bench at the partition's own pins, for the credit loop that the top's ports cannot show
+[[extra_bench]]
+top = "ulf_group_tb"
+files = ["tb/ulf_tb_pkg.sv", "tb/ulf_group_tb.sv"]
+plusargs = ["+test=credits_start", "+test=credits_loop", "+test=credits_random"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/ulf_tb_pkg.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
