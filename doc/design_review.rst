@@ -21,7 +21,8 @@ run that covers it. Rows S1 to S3 come from a second reading of the plan, and ro
      - serious
      - Credit interface with a four-word receive FIFO a partition at the top and four starting credits.
      - ``credits`` (pauses in every frame position against the scoreboard), ``workload`` figure
-       ``readout_bits_per_cycle``
+       ``readout_bits_per_cycle``, and the partition bench's ``credits_start`` and ``credits_loop`` (exactly
+       four starting credits, one word for each credit, a word every cycle in the loop)
    * - R2
      - Rows filled oldest tag first left the receiver unable to tell a word's group.
      - serious

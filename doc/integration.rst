@@ -196,6 +196,13 @@ the outputs 23 ps later at fast.
 The abstract's pins carry antenna areas: the gate area of the cells behind each input, with any diode inside, and
 the driver's diffusion at each output. The top's antenna check and repair see the partition's inputs through them.
 
+Those areas leave out the partition's own wire, and the SRAMs' LEF pins leave out most of theirs, so the top puts
+an ``sg13g2_antennanp`` just outside the macro's edge at every partition input and at every SRAM input that no tie
+cell drives, and one beside every gate that a partition output drives. A diode protects only from the layer that
+joins it, so the ECO gives every gate that its repair puts on such a net a diode of its own. ``make check-antenna``
+runs the kit's antenna deck on each level's final GDS with a diode or driver counted only from that layer. If you
+connect further gates to these nets, put a diode beside each of them.
+
 Test
 ----
 

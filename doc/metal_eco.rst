@@ -123,7 +123,8 @@ final database, in the flow variant ``eco``. ``ECO_VARIANT`` is the flow variant
 The stage reads the start and applies the edits. It then sets every cell to fixed and takes the old wires off each
 changed net. It routes those nets by incremental global routing and one detailed route, and once more at any
 violation that is left. The fill stays in place throughout, and no antenna diode is added, so an antenna
-violation can only be mended by another edit. The stage then sets every cell back to its start status and
+violation can only be mended by another edit. A spare gate that an edit joins to a partition output gets no
+diode either, and only ``scripts/strict_antenna.py`` on the variant's GDS would show the fault. The stage then sets every cell back to its start status and
 compares each cell's type, place, orientation and nets with the start. It fails if any cell differs, if a pin that
 the edits did not name changed its net, or if routing left a violation, an antenna or an unrouted net. The
 database is ``6_1_fill.odb`` of the new variant, and ORFS's final report and GDS steps write ``6_final.odb``,

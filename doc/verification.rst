@@ -5,7 +5,8 @@ The testbench ``cesena_ulf_tb`` drives the top level from its ports and checks i
 receiver in the bench descrambles every lane, locks on a marker, puts the rows of each frame back in order and
 compares every record with a scoreboard of the hits presented. The reference model in ``model/`` gives the
 scrambler, slot, permutation and trigger vectors in ``tests/cases/``, which the bench reads. The partition is
-tested where it stands, as ``dut.u_group0`` to ``dut.u_group3``.
+tested where it stands, as ``dut.u_group0`` to ``dut.u_group3``, and its readout credit loop also alone, by the
+partition bench ``ulf_group_tb``.
 
 Runs
 ----
@@ -55,6 +56,38 @@ Runs
      - Lone hits at bunch 0 under bunch resets every 80 cycles, which must leave after ``HALF_WAIT`` cycles.
        Pairs split by a bunch reset, which must form data words. Sparse random hits under bunch resets, where
        every half word must leave between ``HALF_WAIT`` and ``HALF_WAIT`` + 24 cycles after its arrival.
+
+Partition bench
+---------------
+
+``make bench-group`` builds ``ulf_group_tb`` and runs it three times, in well under a second. The bench drives
+``ulf_group`` at its own pins and models the top's side of the readout: a receive FIFO of four entries, a data row
+that takes its head, and the credit for it on ``rd_credit`` in the next cycle. In every run it checks that
+``rd_valid`` is low around reset, that the words sent never pass the four starting credits plus the credits
+returned two or more cycles before, that no word reaches a full receive FIFO, that each record was presented,
+leaves in order and carries the right tag, and that after a drain every channel's hits equal its records plus its
+counted losses. It is an extra bench of the partition's sign-off, so its runs count for coverage and mutants
+there, and CI runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``credits_start``
+     - No credit returned: exactly four words on the starting credits, then 200 cycles with ``rd_valid`` low.
+       Then one word two cycles after each single credit, one for each credit of bursts of up to four, and
+       ``rd_valid`` equal to ``rd_credit`` two cycles before under random credits.
+   * - ``credits_loop``
+     - The top takes a word in every cycle: ``rd_valid`` high in every cycle after the first word and no data row
+       that finds the FIFO empty. After a pause of 400 cycles the first word comes three cycles after the first
+       take, and data rows in 75% of cycles must each still find a word.
+   * - ``credits_random``
+     - Six phases of random hit rates (1% to 60%) against random data-row rates (20% to 100%), with the checks of
+       every run.
+
+A partition that started from reset with five credits fails all three runs, and one with three credits fails
+``credits_start`` and ``credits_loop``.
 
 The SRAM model in ``tb/models`` asserts in every run that ports A and B never address one row of a partition
 SRAM, or one block of an interleaver SRAM, in a cycle, and that no access comes next to a change of
@@ -138,6 +171,10 @@ Weaknesses
   Icarus (``make check-reset``).
 - Losses under random load are checked by totals a channel against the loss counters, because the reference
   model of the readout rules is not exact to the cycle.
+- A partition that starts with five credits keeps one more word between its derandomizer and the receive FIFO.
+  At the top's ports this shows only under overload, as loss counts lower by one word's hits and the lane data
+  that follows from them, which the top's bench does not predict for the same reason. Only the partition bench
+  catches it, so the top's own mutant draw cannot.
 - A threshold bit that raises the threshold in force can only be seen through the derandomizer level, which no
   port shows, so only bits that lower it are caught.
 - The loss-flag check allows 10 cycles of slack between a loss and its header.
