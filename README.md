@@ -272,13 +272,14 @@ since the top's clock tree step otherwise changes with the environment's size an
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through `signoff`, the SPEF merge on its small case, the partition's flow through placement with its checks, and `signoff --early` on both levels |
+| `make ci` | The test command: the partition bench, bench, coverage and mutants through `signoff`, the SPEF merge on its small case, the partition's flow through placement with its checks, and `signoff --early` on both levels |
 | `make bench` | The testbench's eleven runs in Verilator |
+| `make bench-group` | The partition bench's three runs of the readout credit loop at the partition's pins |
 | `make receiver` | Every bench run's lane output decoded by a receiver written from the frame-format specification |
 | `make model` | The Murphi models (not in CI) |
 | `make LEVEL-STAGE` | One flow stage of `ulf_group` or `cesena_ulf` (synth, floorplan, gp, place, cts, route, final, eco, views) |
 | `make signoff` | Both levels from a clean checkout to their final databases, `signoff` on each in order (recording `runs/signoff.csv`), the own checks, the generated timing documents and the cell account |
-| `make checks` | The own checks: four-state reset simulation, scan shift, flat timing on one merged SPEF, views against flat, clock report, TopMetal2 spacing, utilization |
+| `make checks` | The own checks: four-state reset simulation, scan shift, flat timing on one merged SPEF, views against flat, clock report, TopMetal2 spacing, antenna ratios of each final GDS with the macros' contents (`make check-antenna`, about 40 minutes), utilization |
 | `make checks-selftest` | Each own check run on a bad input, to see it fail |
 | `make LEVEL-metal-eco ECO_EDITS=FILE` | A metal-only ECO of a level's final database from an edit file, into the flow variant `metal_eco`, described in the document "Metal-only ECO"; no stage of the flow |
 | `make cell-account` | The cells that each stage adds at both levels, by source (also run by `make signoff`) |
