@@ -104,3 +104,8 @@ export ULF_ECO_HOLD_MARGIN = 0.05
 # Give the detailed router as many passes as the flow's own routing, since 12 passes left 77 violations on the
 # nets that the ECO splits or rebuilds across the interleaver SRAMs, still falling
 export ULF_ECO_ROUTE_PASSES = 64
+# Keep the ECO's global routing off the SRAMs on every layer above them, so that a net that the ECO splits
+# crosses the SRAM rows in the channels, as the flow's own routing does. With Metal4 alone kept off, the net from
+# a long-wire buffer below interleaver SRAM 3 to a gate above it was routed across the SRAM and left three shorts
+# on Metal5 to the SRAM's supply straps after 64 passes and a second route.
+export ULF_ECO_SRAM_KEEPOUT = Metal4 Metal5 TopMetal1

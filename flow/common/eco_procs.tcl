@@ -199,12 +199,14 @@ proc ulf_unrouted_nets {} {
   return $count
 }
 
-# Take Metal4 over the SRAMs out of the ECO's global routing, a little inside each macro so that its pins on the
-# edge stay reachable. The macros leave only narrow gaps on Metal4 between their own supply pins and obstructions,
-# and the few detailed routing passes of an ECO left shorts to those pins there.
-proc ulf_keep_off_sram_metal4 {} {
+# Take the layers in ULF_ECO_SRAM_KEEPOUT (Metal4 unless set) over the SRAMs out of the ECO's global routing, a
+# little inside each macro so that its pins on the edge stay reachable. The macros leave only narrow gaps on Metal4
+# between their own supply pins and obstructions, and the few detailed routing passes of an ECO left shorts to those
+# pins there.
+proc ulf_keep_off_srams {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set layers [expr {[info exists ::env(ULF_ECO_SRAM_KEEPOUT)] ? $::env(ULF_ECO_SRAM_KEEPOUT) : "Metal4"}]
   set margin 10.0
   set count 0
   foreach inst [$block getInsts] {
@@ -214,10 +216,12 @@ proc ulf_keep_off_sram_metal4 {} {
     set box [$inst getBBox]
     set region [list [expr {double([$box xMin]) / $dbu + $margin}] [expr {double([$box yMin]) / $dbu + $margin}] \
       [expr {double([$box xMax]) / $dbu - $margin}] [expr {double([$box yMax]) / $dbu - $margin}]]
-    set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
+    foreach layer $layers {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
     incr count
   }
-  puts "eco: Metal4 taken out of global routing over $count SRAMs"
+  puts "eco: [join $layers {, }] taken out of global routing over $count SRAMs"
 }
 
 # Give the new gates on the macros' nets their diodes, route every net on a cell changed since the state was saved,
@@ -225,7 +229,7 @@ proc ulf_keep_off_sram_metal4 {} {
 proc ulf_route_changes {state report passes antenna_rounds} {
   remove_fillers
   ulf_place_diodes [ulf_macro_diodes]
-  ulf_keep_off_sram_metal4
+  ulf_keep_off_srams
   global_route -start_incremental
   set changed [ulf_changed_cells $state]
   set nets [ulf_changed_nets $state]

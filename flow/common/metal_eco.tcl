@@ -240,7 +240,7 @@ foreach inst [$block getInsts] {
 
 # Route the changed nets, with their old wires taken off, and once more the nets at any violation left
 set report $output/metal_eco_drc.rpt
-ulf_keep_off_sram_metal4
+ulf_keep_off_srams
 global_route -start_incremental
 ulf_unroute $touched_nets
 global_route -end_incremental
