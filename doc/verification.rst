@@ -104,9 +104,9 @@ goes unseen by either receiver.
 Results
 -------
 
-These figures come from release 1.8's sign-off of the partition (``runs/release_1_8.rst``) and from
-``signoff run signoff/cesena_ulf.toml --only lock,design,bench,coverage,mutants`` on the RTL of commit ``df4d01e``,
-the same RTL, in the continuous integration run of that commit.
+These figures come from release 1.9's sign-off of the partition (``runs/release_1_9.rst``) and from
+``signoff run signoff/cesena_ulf.toml --only lock,design,bench,coverage,mutants`` in the continuous integration run
+of commit ``70411d5``, on the same RTL as release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -125,15 +125,16 @@ the same RTL, in the continuous integration run of that commit.
      - 30 of 30 caught
    * - Mutants, control logic
      - 18 of 20 caught, 1 more proved equivalent
-   * - Mutants of the partition, all and control
-     - 28 of 30 (1 more proved equivalent) and 18 of 20 (3 set aside by the tool's rule) caught
+   * - Mutants of the partition, all and control, with the partition bench
+     - 28 of 30 (1 more proved equivalent) and 19 of 20 (3 set aside by the tool's rule) caught
 
 Known survivors
 ---------------
 
-The top's draw leaves two survivors and the partition's draw four. For five of them no port shows the change.
-The sixth, ``request_seen`` of the partition's collar without reset, shows only in a case that no run makes, and
-it stands as a gap of the bench. Up to release 1.7 the draws left three survivors each, and for the top's three a
+The top's draw leaves two survivors and the partition's draw three. For four of them no port shows the change.
+The fifth, ``request_seen`` of the partition's collar without reset, shows only in a case that no run makes, and
+it stands as a gap of the bench. The loss counter read register stuck at 1, a survivor of release 1.8's partition
+draw, is caught by the partition bench's ``credits_start``, which reads the counters at the partition's pins. Up to release 1.7 the draws left three survivors each, and for the top's three a
 digest of every output over every cycle of all eight runs at two seeds was the same with and without each of them.
 
 .. list-table::
@@ -160,9 +161,6 @@ digest of every output over every cycle of all eight runs at two seeds was the s
        which delays the first words. No run raises ``mbist_en`` during a word reset, so this survivor is a gap of
        the bench: a run that does, with hits right after the release and a bound on their latency, would catch
        it. That run was not written for release 1.8.
-   * - The loss counter read register stuck at 1
-     - It only reloads ``cnt_value`` after the top has sampled it, and register transfers never overlap, so
-       ``reg_rdata`` is unchanged.
 
 Weaknesses
 ----------
