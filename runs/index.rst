@@ -309,3 +309,22 @@ tree, clocks are ideal and hold figures are not meaningful. Areas are standard-c
      - 0
      - 0 router, 0 deck
      - 423,788
+   * - :doc:`release_1_9`
+     - ``ulf_group``
+     - release 1.9 (commit ``70411d5``), antenna diodes at the SRAM inputs, partition sign-off
+     - +0.628
+     - 0.000
+     - +0.047
+     - 0
+     - 0 router, 0 deck
+     - 415,391
+   * - :doc:`release_1_9`
+     - ``cesena_ulf``
+     - release 1.9, the top's second ECO at ``18c441c`` with the SRAMs kept out of its global routing, and its
+       sign-off; both levels signed off; the first ECO kept 3 shorts over interleaver SRAM 3
+     - +0.294
+     - 0.000
+     - +0.050
+     - 0
+     - 0 router, 0 deck
+     - 428,801

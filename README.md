@@ -6,13 +6,36 @@ frames at the top (`cesena_ulf`), interleaves the frames through SRAM and sends 
 8.8 Gb/s, with a word clock of 133.33 MHz. Every lane block also carries an 8-bit trigger field of its
 partition at a fixed latency of seven cycles. The design holds 15 two-port 256x32 SRAMs.
 
-<img src="runs/images/release_1_8_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
+<img src="runs/images/release_1_9_cesena_ulf.png" width="480" alt="Routed top level with four partitions below the interleaver band">
 
-**Release 1.8 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for
-the top `cesena_ulf`, and `signoff/pending` is empty. The run's own checks passed: the four-state reset simulation, the scan shift of
-all 20 chains, flat timing, the views against flat, the clock report, TopMetal2 spacing, utilization, the cell
-account, the spare table and the port launch. Every figure below is release 1.8's unless it names
-another release.
+**Release 1.9 is signed off at both levels.** `signoff` says SIGNOFF PASS for the partition `ulf_group` and for the
+top `cesena_ulf`. `signoff/pending` holds one `tool:` row: sign-off's antenna check cannot see into the partitions
+and SRAMs, and `make check-antenna` stands in for it (Known limits). The run's own checks passed: the four-state
+reset simulation, the scan shift of all 20 chains, flat timing, the views against flat, the clock report, TopMetal2
+spacing, the strict antenna count of both final GDS files, utilization, the cell account, the spare table and the
+port launch, each run as its own command. The layout and cell tables below are release 1.8's figures unless they
+name release 1.9, which differs from them by the antenna diodes and the ECO's new routing (`runs/release_1_9.rst`).
+
+## Release 1.9
+
+Release 1.9 keeps release 1.8's RTL and lays both levels out again with antenna diodes at the hardened blocks'
+pins. Release 1.8's top GDS had one net over the antenna limit when the partitions' and SRAMs' own wire and gates
+are counted and a diode or driver protects only from the layer that joins it, at a hold buffer that the top's
+ECO had put on a partition output after the diodes were placed. The flow now puts a diode at every partition
+input, at every SRAM input that no tie cell drives and beside every gate that a partition output drives, and
+again ahead of each ECO route for the gates that the ECO added. `make check-antenna` counts each final GDS so,
+and finds no net over the limit in release 1.9's. The top's ECO keeps its global routing off the SRAMs on Metal4,
+Metal5 and TopMetal1, since with Metal4 alone a net that it split across interleaver SRAM 3 kept three shorts to
+the SRAM's supply straps. A partition bench, `ulf_group_tb`, checks the readout credit loop at the partition's
+pins. A partition that started with five credits had passed every test, and fails all three of its runs. The run
+is recorded in `runs/release_1_9.rst`: a clean checkout and build folder, the partition's ECO run again at
+`70411d5` after an interrupted `make` emptied its folder, and the top's second ECO at `18c441c` run step by step
+as the stage's recipe gives them.
+
+```
+SIGNOFF PASS ulf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS cesena_ulf: 30 passed; not applicable: frozen, rebuilt, faults, record
+```
 
 ## Release 1.8
 
@@ -39,6 +62,7 @@ Releases:
 
 | Release | Run at commit | Tag, on commit | Record | Sign-off |
 |---|---|---|---|---|
+| 1.9 | partition `70411d5`, top's ECO `18c441c` | `v1.9`, the commit of its record | `runs/release_1_9.rst` | both levels PASS; the first top ECO was stopped with 3 shorts over SRAM 3 and ran again with the SRAMs kept out of its global routing |
 | 1.8 | `df4d01e`, top's ECO at `ca325b3` | `v1.8`, the commit of its record | `runs/release_1_8.rst` | both levels PASS; the first top ECO stopped on 177 router violations over SRAM 3 and ran again with 64 passes |
 | 1.7.1 | `50e518b` | none | `runs/release_1_7_1.rst` | partition PASS, top FAIL: `routing`, `drc`, `lvs` on one net over SRAM 3 after the ECO's routing; not released |
 | 1.7 | `4cd1c8e` | `v1.7`, `bde20ff` | `runs/release_1_7.rst` | both levels PASS; the spare table fails on two top spare flops that the flow upsized |
