@@ -229,6 +229,11 @@ Run one by one on the release build after the sign-offs, with these results::
    utilization: PASS both levels within 0.53 +- 0.01, channels at most 30.0 um
    cell_account: PASS 2 levels accounted, every cell of a known source
    spare_table: PASS ulf_group cesena_ulf at eco/6_final
+   launch: PASS func fast
+   launch: PASS shift fast
+   launch: PASS mbist fast
+
+``make handoff`` then exited 0, with 6 of 6 views of each level checked against its database.
 
 Flat timing: setup +0.294 ns and hold +0.050 ns, both in func. Utilization at the floorplan: partition 0.5360, top
 0.5365.
@@ -239,9 +244,9 @@ Not run or not finished
 - ``make signoff`` did not run as one command: the partition's sign-off ran through ``make signoff-group``, the top's
   ECO step by step and its sign-off and own checks as separate commands, as above. A build from a clean checkout
   of the record's commit runs them in one ``make``, which was not tried.
-- ``make handoff`` was not run on this build.
 - No second build was made, so ``make compare-builds`` was not run.
-- ``make checks-selftest`` was not run on this build; CI runs the checks that it holds.
+- ``make checks-selftest`` was not run on this build; CI runs the checks that it holds. The strict antenna check's
+  self-test ran by hand, as ``make checks-selftest`` runs it, when the check was written.
 - The metal-only ECO was not tried on release 1.9's layout.
 - ``make check-view-setup-inputs``, a known miss since release 1.6, was not run.
 - The survivor ``request_seen`` of the partition's collar (``doc/verification.rst``) stands without the run that
