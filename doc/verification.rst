@@ -131,11 +131,12 @@ of commit ``70411d5``, on the same RTL as release 1.8.
 Known survivors
 ---------------
 
-The top's draw leaves two survivors and the partition's draw three. For four of them no port shows the change.
-The fifth, ``request_seen`` of the partition's collar without reset, shows only in a case that no run makes, and
-it stands as a gap of the bench. The loss counter read register stuck at 1, a survivor of release 1.8's partition
-draw, is caught by the partition bench's ``credits_start``, which reads the counters at the partition's pins. Up to release 1.7 the draws left three survivors each, and for the top's three a
-digest of every output over every cycle of all eight runs at two seeds was the same with and without each of them.
+The top's draw leaves two survivors and the partition's draw three. For four of them no port shows the change. The
+fifth, ``request_seen`` of the partition's collar without reset, shows only in a case that no run makes, and it
+stands as a gap of the bench. The loss counter read register stuck at 1, a survivor of release 1.8's partition
+draw, is caught by the partition bench's ``credits_start``, which reads the counters at the partition's pins. Up to
+release 1.7 the draws left three survivors each, and for the top's three a digest of every output over every cycle
+of all eight runs at two seeds was the same with and without each of them.
 
 .. list-table::
    :header-rows: 1

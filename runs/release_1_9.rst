@@ -171,7 +171,8 @@ Top sign-off
 ------------
 
 The top's sign-off ran as ``signoff run signoff/cesena_ulf.toml --record -j 8 --out build/signoff/cesena_ulf``, the
-command of ``make signoff-top``, since ``make`` would have run the top's ECO stage again from its start::
+command of ``make signoff-top`` with 8 cores for its default 6, since ``make`` would have run the top's ECO stage
+again from its start::
 
    SIGNOFF PASS cesena_ulf: 30 passed; not applicable: frozen, rebuilt, faults, record
 

@@ -263,7 +263,10 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   the ECO splits or rebuilds across the interleaver SRAMs are the hard case: release 1.8's first top ECO stopped on
   177 violations over SRAM 3 with 12 passes, and the top's ECO now routes with 64. Metal4 over the SRAMs is taken
   out of the ECO's global routing, which alone did not keep the detailed router out of the gaps between the SRAMs'
-  Metal4 supply pins (`runs/release_1_8.rst`).
+  Metal4 supply pins (`runs/release_1_8.rst`). Release 1.9's first top ECO still kept three shorts on Metal5 over
+  SRAM 3, so the top's ECO now also keeps Metal5 and TopMetal1 over the SRAMs out of its global routing
+  (`ULF_ECO_SRAM_KEEPOUT`, `runs/release_1_9.rst`); the partition's keeps Metal4 alone. The top's metal-only ECO
+  reads the same setting, and was not tried with it.
 - Sign-off's `antenna` check runs check_antennas on the routed database, which sees a partition or an SRAM only
   through its abstract, so a net that crosses a macro's edge can break the kit's antenna rule in the GDS while the
   check passes. `signoff/pending` lists this as a `tool:` row, and `make check-antenna` stands in: the kit's
