@@ -145,7 +145,10 @@ proved equivalent), 19 of 20 in control logic (3 set aside by the tool's rule), 
      - +0.049 ns
      - +0.047 ns
    * - Port skew of ``clk_word``, func at slow
-     - 0.251 ns
+     - 0.251 ns (1)
+     - 0.235 ns
+   * - Port skew of ``clk_word``, shift at slow
+     - not recorded
      - 0.260 ns
    * - Clock slew at typical
      - 108.8 ps
@@ -189,7 +192,10 @@ again from its start::
      - +0.052 ns
      - +0.050 ns
    * - Port skew of ``clk_word``, func at slow
-     - 0.431 ns
+     - 0.431 ns (1)
+     - 0.415 ns
+   * - Port skew of ``clk_word``, shift at slow
+     - not recorded
      - 0.617 ns
    * - Clock slew at typical
      - 88.0 ps
@@ -209,6 +215,18 @@ again from its start::
 
 Cells placed over the whole design, with the partition four times: 96,505 (96,549 in release 1.8), and 102,199 with
 the antenna diodes (``make cell-account``).
+
+The port skew rows are sign-off's items of the ``clocks`` check at slow, from each level's ``report.json``::
+
+   ulf_group   port_skew/func/slow_1p08V_125C/clk_word   0.23477 ns (at most 0.5), half_wait[4]$_DFF_PN0_/CLK at 1.998, mean 2.233; 0 of 612 port registers over
+   ulf_group   port_skew/shift/slow_1p08V_125C/clk_word  0.25999 ns (at most 1.2), u_ingest.g_channel[12].u_fifo.g_entry[3].stored[28]$_DFF_P_/CLK at 2.493, mean 2.233; 0 of 3948 port registers over
+   cesena_ulf  port_skew/func/slow_1p08V_125C/clk_word   0.4145 ns (at most 0.5), g_lane[3].u_lane.lane[19]$_DFF_PN0_/CLK at 3.513, mean 3.927; 0 of 270 port registers over
+   cesena_ulf  port_skew/shift/slow_1p08V_125C/clk_word  0.61697 ns (at most 1.2), g_receive[0].u_fifo.g_entry[3].stored[22]$_DFF_P_/CLK at 4.543, mean 3.926; 0 of 3338 port registers over
+
+Sign-off's figure ``port_skew_ns`` is the largest over every clock, mode and corner: 0.260 ns for the partition
+and 0.617 ns for the top, both from shift mode. In mbist the items equal func's at the top; the partition's mbist
+item at slow reads 0.233 ns. (1) Release 1.8's figures as its record gives them, under the same label; its build
+is gone, so which item they came from was not read again.
 
 .. image:: images/release_1_9_cesena_ulf.png
    :width: 600

@@ -50,7 +50,9 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Partition bench at the partition's own pins, for the credit loop that the top's ports cannot show
+# Partition bench at the partition's own pins, for the readout credit loop. A partition with a fifth credit shows at
+# the top's ports, in the loss counts and lane data under overload, but the top's bench has no prediction of them
+# to the word; this bench checks the credits themselves
 [[extra_bench]]
 top = "ulf_group_tb"
 files = ["tb/ulf_tb_pkg.sv", "tb/ulf_group_tb.sv"]

@@ -13,24 +13,24 @@ top `cesena_ulf`. `signoff/pending` holds one `tool:` row: sign-off's antenna ch
 and SRAMs, and `make check-antenna` stands in for it (Known limits). The run's own checks passed: the four-state
 reset simulation, the scan shift of all 20 chains, flat timing, the views against flat, the clock report, TopMetal2
 spacing, the strict antenna count of both final GDS files, utilization, the cell account, the spare table and the
-port launch, each run as its own command. The layout and cell tables below are release 1.8's figures unless they
-name release 1.9, which differs from them by the antenna diodes and the ECO's new routing (`runs/release_1_9.rst`).
+port launch, each run as its own command. The layout, cell and power figures below are release 1.9's
+(`runs/release_1_9.rst`).
 
 ## Release 1.9
 
-Release 1.9 keeps release 1.8's RTL and lays both levels out again with antenna diodes at the hardened blocks'
-pins. Release 1.8's top GDS had one net over the antenna limit when the partitions' and SRAMs' own wire and gates
-are counted and a diode or driver protects only from the layer that joins it, at a hold buffer that the top's
-ECO had put on a partition output after the diodes were placed. The flow now puts a diode at every partition
-input, at every SRAM input that no tie cell drives and beside every gate that a partition output drives, and
-again ahead of each ECO route for the gates that the ECO added. `make check-antenna` counts each final GDS so,
-and finds no net over the limit in release 1.9's. The top's ECO keeps its global routing off the SRAMs on Metal4,
-Metal5 and TopMetal1, since with Metal4 alone a net that it split across interleaver SRAM 3 kept three shorts to
-the SRAM's supply straps. A partition bench, `ulf_group_tb`, checks the readout credit loop at the partition's
-pins. A partition that started with five credits had passed every test, and fails all three of its runs. The run
-is recorded in `runs/release_1_9.rst`: a clean checkout and build folder, the partition's ECO run again at
-`70411d5` after an interrupted `make` emptied its folder, and the top's second ECO at `18c441c` run step by step
-as the stage's recipe gives them.
+Release 1.9 has release 1.8's RTL and both levels laid out with antenna diodes at the hardened blocks' pins.
+Ahead of global routing the flow puts an `sg13g2_antennanp` just outside the macro at every partition input and
+at every SRAM input that no tie cell drives, and one beside every gate that a partition output drives; each ECO
+route does the same for the gates that its repair added (`flow/common/macro_diodes.tcl`). With those of the
+flow's antenna repair, the final layouts hold 369 antenna diodes in the partition and 4,218 at the top.
+`make check-antenna` runs the kit's antenna deck on each final GDS with the partitions' and SRAMs' contents,
+changed at run time so that a diode or a driver protects a net at a layer only where that layer or those below
+join it. It finds no net over the rule's ratio of 200 in release 1.9's partition GDS or top GDS. The top's ECO keeps
+its global routing off the SRAMs on Metal4, Metal5 and TopMetal1. The partition bench `ulf_group_tb` drives
+`ulf_group` at its own pins with a model of the top's receive FIFO and checks the readout credit loop: no more
+words than its four starting credits and the credits returned to it, a word for each credit returned, no word into
+a full FIFO, every record in order with its tag, and every hit a record or a counted loss (`doc/verification.rst`,
+section "Partition bench"). The run is recorded in `runs/release_1_9.rst`.
 
 ```
 SIGNOFF PASS ulf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -81,35 +81,36 @@ ECO stage, which no flow step runs (`runs/release_1_7.rst`).
 
 ## Targets and results
 
-Every layout figure below comes from the release 1.8 run (`runs/release_1_8.rst`).
+Every layout figure below comes from the release 1.9 run (`runs/release_1_9.rst`) and its sign-off reports.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Word clock, partition | 133.33 MHz (7.5 ns), slow and fast, every mode | setup +0.606 ns, hold +0.049 ns | signoff `slack` |
-| Word clock, top | as above | setup +0.328 ns, hold +0.052 ns | signoff `slack` |
-| Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.257 ns, hold +0.052 ns | `make checks`, `doc/flat_timing.rst` |
+| Word clock, partition | 133.33 MHz (7.5 ns), slow and fast, every mode | setup +0.628 ns, hold +0.047 ns | signoff `slack` |
+| Word clock, top | as above | setup +0.294 ns, hold +0.050 ns | signoff `slack` |
+| Flat timing, both levels | slack not negative in func, shift, mbist at slow and fast | setup +0.294 ns, hold +0.050 ns | `make checks`, `doc/flat_timing.rst` |
 | Clock uncertainty | setup 0.25 ns, hold 50 ps | 0.25 ns and 0.05 ns on every clock in every mode | signoff `sdc` |
 | Port budgets | channel inputs 3.0 ns, lane outputs 3.4 ns, west inputs 3.75 ns, register port 40% of its period | as specified in every mode; partition ports from `doc/partition_budgets.rst` | signoff `sdc`, `slack` |
-| Scan shift | 25 MHz | shift mode at 40 ns: setup +13.9 ns partition, +16.6 ns top, at slow; every chain shifts and captures | signoff `slack`, `make checks` (scan shift) |
+| Scan shift | 25 MHz | shift mode at 40 ns: setup +14.1 ns partition, +16.9 ns top, at slow; every chain shifts and captures | signoff `slack`, `make checks` (scan shift) |
 | Sustained readout | 224 bits a cycle | 224.00 | signoff `bench`, `+test=workload` |
 | Trigger latency | at most 7 cycles, constant | 7 in every block | signoff `bench` |
-| Starting utilization | 53% | partition 53.6%, top 53.7% at the frozen outlines | `make checks` (utilization) |
+| Starting utilization | 53% | partition 53.60%, top 53.65% at the frozen outlines | `make checks` (utilization) |
 | Channels between partitions | at most 30 um | 30.00 um, all three | `make checks` (utilization) |
 | Die outline | 3,080.72 um x 2,060.72 um within 0.1% | 3080.72 um x 2060.72 um | signoff `goals` |
 | Partition outline | 727.68 um x 1,417.50 um within 0.1% | 727.68 um x 1417.50 um | signoff `goals` |
-| Port skew of `clk_word` at the top | at most 0.5 ns (with macros) | 0.431 ns in func at slow (the same in mbist) | signoff `clocks` |
-| Clock slew at typical | at most 150 ps | partition 108.8 ps, top 88.0 ps | signoff `clocks` |
-| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.056%, top 0.536% | signoff `ir` |
+| Port skew at port registers | sign-off's rule with macros: within 3% of the period or 0.5 ns of the mean, the larger, at every corner: `clk_word` 0.5 ns in func and mbist, 1.2 ns in shift; `clk_sc` 1.5 ns | `clk_word` at slow, top: 0.415 ns in func (the same in mbist), 0.617 ns in shift; partition: 0.235 ns in func, 0.260 ns in shift; `clk_sc` at the top: 0.013 ns | signoff `clocks` |
+| Clock slew at typical | at most 150 ps | partition 108.5 ps, top 104.3 ps | signoff `clocks` |
+| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | partition 0.055%, top 0.531% | signoff `ir` |
 | DRC and LVS | clean, no waiver | 0 markers at both levels, LVS pass | signoff `drc`, `lvs` |
 | Coverage | 90% lines and branches | top draw 100% lines, 99.6% branches; partition draw 100% and 98.5% | signoff `coverage` |
-| Power, sustained workload | reported | partition 41.8 mW, top 278.1 mW (typical) | signoff `power` |
-| Spare cells | a metal-only fix | partition 391 (2.01% of placed cells), top 446 (2.37%) | `make spare-table` |
-| Two builds of one commit | equal databases | 72 of 72 stages equal at both levels | `make compare-builds` |
+| Antennas | the kit's antenna rule (ratio 200), no waiver | no net over it in the routed databases at both levels; by the stricter count of each final GDS with the partitions' and SRAMs' contents, no net over it at either level (Known limits) | signoff `antenna`, `make check-antenna` |
+| Power, sustained workload | reported | partition 41.8 mW, top 277.5 mW (typical) | signoff `power` |
+| Spare cells | a metal-only fix | partition 391 (2.01% of placed cells), top 446 (2.38%) | `make spare-table` |
+| Two builds of one commit | equal databases | not run on release 1.9; release 1.7's two builds: 72 of 72 stages equal at both levels | `make compare-builds` |
 
 ## Cells
 
 Cells at synthesis and as placed in the final databases (`scripts/cell_counts.py`, and by source
-`make cell-account`), releases 1.2 to 1.8. Buffers include port buffers, fanout and slew repair, SRAM pin
+`make cell-account`), releases 1.2 to 1.9. Buffers include port buffers, fanout and slew repair, SRAM pin
 buffers, the clock tree and hold and delay cells. Spares and their tie cells are counted apart from the functional
 cells, and the top's tie cells include the revision's eight ID cells from release 1.7. Antenna diodes, fill, decap
 and taps are not counted. The whole design counts the partition four times, against the roughly 74,000 cells that
@@ -125,6 +126,8 @@ the requirements expect. The partition of releases 1.4 to 1.6 is release 1.3's l
 | `ulf_group` | 1.7 | placed | 7,544 | 3,761 | 6,758 | 770 | 391 | 115 | 19,339 |
 | `ulf_group` | 1.8 | synthesis | 7,356 | 3,902 | 2,160 | 2 | 0 | 0 | 13,420 |
 | `ulf_group` | 1.8 | placed | 7,356 | 3,902 | 6,834 | 791 | 391 | 161 | 19,435 |
+| `ulf_group` | 1.9 | synthesis | 7,356 | 3,902 | 2,160 | 2 | 0 | 0 | 13,420 |
+| `ulf_group` | 1.9 | placed | 7,356 | 3,902 | 6,837 | 791 | 391 | 161 | 19,438 |
 | `cesena_ulf` | 1.2 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 0 | 0 | 9,094 |
 | `cesena_ulf` | 1.2 | placed | 4,479 | 3,282 | 8,703 | 3,169 | 0 | 0 | 19,633 |
 | `cesena_ulf` | 1.3 | synthesis | 4,479 | 3,282 | 1,331 | 2 | 0 | 0 | 9,094 |
@@ -139,6 +142,8 @@ the requirements expect. The partition of releases 1.4 to 1.6 is release 1.3's l
 | `cesena_ulf` | 1.7 | placed | 4,515 | 3,282 | 8,738 | 1,538 | 412 | 121 | 18,606 |
 | `cesena_ulf` | 1.8 | synthesis | 4,487 | 3,282 | 1,340 | 10 | 0 | 0 | 9,119 |
 | `cesena_ulf` | 1.8 | placed | 4,487 | 3,282 | 8,865 | 1,542 | 446 | 187 | 18,809 |
+| `cesena_ulf` | 1.9 | synthesis | 4,487 | 3,282 | 1,340 | 10 | 0 | 0 | 9,119 |
+| `cesena_ulf` | 1.9 | placed | 4,487 | 3,282 | 8,816 | 1,535 | 446 | 187 | 18,753 |
 | whole design | 1.2 | synthesis | | | | | | | 63,042 |
 | whole design | 1.2 | placed | | | | | | | 105,685 |
 | whole design | 1.3 | synthesis | | | | | | | 63,042 |
@@ -153,6 +158,8 @@ the requirements expect. The partition of releases 1.4 to 1.6 is release 1.3's l
 | whole design | 1.7 | placed | | | | | | | 95,962 |
 | whole design | 1.8 | synthesis | | | | | | | 62,799 |
 | whole design | 1.8 | placed | | | | | | | 96,549 |
+| whole design | 1.9 | synthesis | | | | | | | 62,799 |
+| whole design | 1.9 | placed | | | | | | | 96,505 |
 
 Release 1.3 placed 93,935 cells against 105,685 in release 1.2. Shared tie cells took 11,695 of the 16,265 tie
 cells (the ties of SRAM pins stay beside their macros), and the top's hold buffers fell from 818 to 325 once the
@@ -173,6 +180,17 @@ with the spares and 93,405 without. Release 1.8's partition synthesizes 141 flip
 register of 8 bits a channel, the cycle counter and the collar's five samples of `mbist_en`) and 188 logic cells
 fewer, since no FIFO selects its head's bunch any more. Release 1.7.1's scan buffers (one a spare flop) count with
 the spare ties from release 1.8's rows on. The whole design places 96,549 cells with the spares and 93,708 without.
+Release 1.9, with release 1.8's netlists, places 3 buffers more in the partition and, at the top, 49 buffers and 7
+tie cells fewer. The whole design places 96,505 cells with the spares and 93,664 without.
+
+Release 1.9's antenna diodes, those that the flow puts at the hardened blocks' pins and those of its antenna
+repair, counted apart (`make cell-account`); sign-off's `placed_cells` counts them in:
+
+| Level | Release | Cells placed | Antenna diodes | Cells placed with the diodes |
+|---|---|---|---|---|
+| `ulf_group` | 1.9 | 19,438 | 369 | 19,807 |
+| `cesena_ulf` | 1.9 | 18,753 | 4,218 | 22,971 |
+| whole design | 1.9 | 96,505 | 5,694 | 102,199 |
 
 ## Power
 
@@ -185,6 +203,7 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 | `ulf_group` | 1.3 to 1.6 | 7.9 | 13.4 | 4.6 | 14.8 | 0.0 | 0.006 | 40.6 |
 | `ulf_group` | 1.7 | 8.4 | 13.8 | 4.4 | 14.8 | 0.0 | 0.006 | 41.3 |
 | `ulf_group` | 1.8 | 8.8 | 14.1 | 4.1 | 14.8 | 0.0 | 0.006 | 41.8 |
+| `ulf_group` | 1.9 | 8.8 | 14.1 | 4.1 | 14.8 | 0.0 | 0.006 | 41.8 |
 | `cesena_ulf` | 1.2 | 25.1 | 19.9 | 8.0 | 56.5 | 182.1 | 0.008 | 291.7 |
 | `cesena_ulf` | 1.3 | 24.6 | 20.0 | 7.4 | 56.5 | 162.5 | 0.007 | 271.0 |
 | `cesena_ulf` | 1.4 | 24.8 | 20.1 | 7.3 | 56.5 | 162.5 | 0.007 | 271.2 |
@@ -192,6 +211,7 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 | `cesena_ulf` | 1.6 | 24.4 | 20.1 | 7.5 | 56.5 | 162.5 | 0.007 | 270.9 |
 | `cesena_ulf` | 1.7 | 25.6 | 20.2 | 7.8 | 56.5 | 165.2 | 0.008 | 275.2 |
 | `cesena_ulf` | 1.8 | 26.2 | 20.5 | 7.7 | 56.5 | 167.3 | 0.008 | 278.1 |
+| `cesena_ulf` | 1.9 | 25.4 | 20.5 | 7.8 | 56.5 | 167.3 | 0.008 | 277.5 |
 
 ## Known limits
 
@@ -201,15 +221,16 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
 - Up to release 1.5 the views were written from the flow's typical extraction at every corner, and the flat
   sessions lost the capacitance on the partition's port nodes where OpenSTA joined the two levels' SPEF files
   (`runs/cesena_ulf_11_view_extraction.rst`). Release 1.6's views read sign-off's extraction of their corner, and the
-  flat sessions one merged SPEF. In release 1.8 the top reads setup +0.328 ns and hold +0.052 ns through the
-  views, and the flat sessions +0.257 ns and +0.052 ns, the setup from the same input `scan_in[7]` on to the
-  scan flop `u_derandomizer.rd_data[48]` in `u_group0`. Through the fast
+  flat sessions one merged SPEF. In release 1.9 the top reads setup +0.294 ns and hold +0.050 ns through the
+  views, and the flat sessions the same on the same paths: setup from `u_bist_collar.expected[0]` to
+  `B_BIST_DIN[30]` of interleaver SRAM 5 at slow, hold from `u_merge.row[44]` to
+  `u_interleaver.g_sram[1].write_data_pin[12]` at fast. Through the fast
   view, hold behind the partition outputs reads at most 0.2 ps better than flat in release 1.6 and 0.0 ps in
-  releases 1.7 and 1.8 (`make check-view-hold`); at the channel
+  releases 1.7 to 1.9 (`make check-view-hold`); at the channel
   inputs the fast view reads worse than flat. Through the slow view, setup behind the partition outputs reads at
   most 13 ps better than flat on release 1.6's layouts, 19 ps on release 1.7's, at `scan_out[7]` with 1.68 ns of
-  slack, where a weak partition driver sees a long top net, and 11.7 ps on release 1.8's (`make check-view-setup`,
-  which allows 20 ps). At the 1,956 checked partition inputs the slow view reads setup 19 ps to 1.82 ns better than flat on release 1.7's build (median 30 ps), more where
+  slack, where a weak partition driver sees a long top net, 11.7 ps on release 1.8's and 8.5 ps on release 1.9's
+  (`make check-view-setup`, which allows 20 ps). At the 1,956 checked partition inputs the slow view reads setup 19 ps to 1.82 ns better than flat on release 1.7's build (median 30 ps), more where
   the top delivers a slower transition at the pin, and the most at `rst_word_n`, whose max-delay path ends at a
   check that takes the partition's clock latency. That comparison (`make check-view-setup-inputs`) fails on the
   builds of releases 1.6 and 1.7 and is kept out of `make checks` as a known miss: the views' check arcs do not
@@ -228,22 +249,23 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   Another machine can still differ where its tools or their paths differ, which was not tried. Release 1.5's ECO
   bounds register clock pins at 0.15 ns at slow, a figure that restates sign-off's 150 ps limit at typical by hand,
   since that limit is the tool's own rule and in no file that the flow reads.
-- The whole design holds 93,708 functional cells as placed (96,549 with the spares) against the 74,000 that the
-  requirements expect. What holds it
+- The whole design holds 93,664 functional cells as placed in release 1.9 (96,505 with the spares, 102,199 with
+  the antenna diodes too) against the 74,000 that the requirements expect. What holds it
   above: the fanout limit of 8, which sign-off keeps on every net, so the mode and scan enables and the wide
   decoded nets need buffer trees (about 11,400 buffers from placement); one buffer at each switching port, which
   sign-off wants (4,300 with the 1,600 channel pins); the SRAM pin buffers (2,560); and the hold buffers at the
   partitions' input ports, which the top's measured launch still needs (about 490 a partition).
-- The partition's setup margin is +0.606 ns in release 1.8, against +0.458 ns in release 1.7 and +0.926 ns in
-  release 1.2. Its worst path runs from the input `mbist_port_b` into `u_bist_collar.bist_b_men[0]`, and its worst
-  paths start at inputs, which carry 0.30 pF of top wire behind their drivers. Its clock slew at typical is
-  108.8 ps of 150, against 70.3 ps with the `sg13g2_buf_16` tree.
-- The top's worst setup path in release 1.8 runs from the input `scan_in[7]` to `u_group0`'s `scan_in[3]` in func
-  at slow (+0.328 ns), from a top input through the top's repeaters to a partition input. In release 1.7 the worst was the memory-test data broadcast from
-  `u_bist_collar.expected[0]` to `A_BIST_DIN[31]` of interleaver SRAM 6 (+0.504 ns), through a chain of 14 buffers,
-  and in release 1.6 the path from `u_sequencer.kind_valid[2]` to `g_lane[1].u_lane.payload[16]` (+0.828 ns).
+- The partition's setup margin is +0.628 ns in release 1.9, against +0.606 ns in release 1.8, +0.458 ns in
+  release 1.7 and +0.926 ns in release 1.2. Its worst path runs from the input `mbist_read` into
+  `u_bist_collar.bist_a_men[0]`, and its worst paths start at inputs, which carry 0.30 pF of top wire behind their
+  drivers. Its clock slew at typical is 108.5 ps of 150, against 70.3 ps with the `sg13g2_buf_16` tree.
+- The top's worst setup path in release 1.9 is the memory-test data broadcast from `u_bist_collar.expected[0]` to
+  `B_BIST_DIN[30]` of interleaver SRAM 5 in func at slow (+0.294 ns), through a chain of 12 buffers. In release 1.8
+  the worst ran from the input `scan_in[7]` to `u_group0`'s `scan_in[3]` (+0.328 ns), in release 1.7 from
+  `u_bist_collar.expected[0]` to `A_BIST_DIN[31]` of interleaver SRAM 6 (+0.504 ns), and in release 1.6 from
+  `u_sequencer.kind_valid[2]` to `g_lane[1].u_lane.payload[16]` (+0.828 ns).
 - The top's clock tree keeps `sg13g2_buf_16`; smaller buffers were not tried there, since its clock slew was 125 of
-  150 ps when that was decided (88.0 ps in release 1.8).
+  150 ps when that was decided (104.3 ps in release 1.9).
 - The spare flops and their scan buffers can be marked `dont_touch` only after the ECO's last repair: held from
   the tree on, a flop stopped the top's repair after the tree with RSZ-3006, and a held scan buffer stopped the
   partition's hold repair with RSZ-3009, since the resizer fails rather than skip a net whose load pin or only load
@@ -274,10 +296,9 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   below join it, run on each level's final GDS, where ratios up to 220 may stand against the limit of 200. The flow
   puts a diode just outside the macro at every partition input and at every SRAM input that no tie cell drives, and
   one beside every gate that a partition output drives, and each ECO route gives the gates that its repair added a
-  diode of their own (`flow/common/macro_diodes.tcl`). Release 1.8's top GDS, laid out before these diodes, had one
-  net over the limit by that count: a ratio of 964 on Metal4 at `hold13378/A`, a hold buffer that its ECO put on
-  `group_fail[0]`. That count was not repeated here, since release 1.8's build is gone. The metal-only ECO adds no
-  diode, so a spare gate that it joins to a partition output is seen only by the check.
+  diode of their own (`flow/common/macro_diodes.tcl`). By that count release 1.9's final GDS files have no net over
+  the limit. The metal-only ECO adds no diode, so a spare gate that it joins to a partition output is seen only by
+  the check.
 - Antenna repair sets every cell on a net that it repairs to PLACED, so the flow fixes the spare and ID cells again
   after global and detailed routing and after each ECO routing step (2 cells in release 1.7's top). A spare moved by
   the repair's legalization in between would not be noticed; the spare table checks status and cell, not place.
