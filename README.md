@@ -291,14 +291,10 @@ its seven SRAMs, and its macro power also holds the four partitions, each at its
   reads the same setting, and was not tried with it.
 - Sign-off's `antenna` check runs check_antennas on the routed database, which sees a partition or an SRAM only
   through its abstract, so a net that crosses a macro's edge can break the kit's antenna rule in the GDS while the
-  check passes. `signoff/pending` lists this as a `tool:` row, and `make check-antenna` stands in: the kit's
-  antenna deck, changed at run time so that a diffusion protects a net at a layer only where that layer or those
-  below join it, run on each level's final GDS, where ratios up to 220 may stand against the limit of 200. The flow
-  puts a diode just outside the macro at every partition input and at every SRAM input that no tie cell drives, and
-  one beside every gate that a partition output drives, and each ECO route gives the gates that its repair added a
-  diode of their own (`flow/common/macro_diodes.tcl`). By that count release 1.9's final GDS files have no net over
-  the limit. The metal-only ECO adds no diode, so a spare gate that it joins to a partition output is seen only by
-  the check.
+  check passes. `signoff/pending` lists this as a `tool:` row, and `make check-antenna` stands in: the stricter
+  count of each level's final GDS that the section "Release 1.9" describes, with the diodes that the flow puts at
+  the macros' pins and what the count found. Ratios up to 220 may stand there against the limit of 200. The
+  metal-only ECO adds no diode, so a spare gate that it joins to a partition output is seen only by the check.
 - Antenna repair sets every cell on a net that it repairs to PLACED, so the flow fixes the spare and ID cells again
   after global and detailed routing and after each ECO routing step (2 cells in release 1.7's top). A spare moved by
   the repair's legalization in between would not be noticed; the spare table checks status and cell, not place.
